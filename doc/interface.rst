@@ -1,0 +1,295 @@
+Wattlebird-VFU interface
+========================
+
+This document specifies what is seen at the ports and registers of both levels, the top ``vfu`` and the tile
+``vfu_tile``. A testbench can be written from it alone. ``E`` is the number of register-file entries
+(``VFU_ENTRIES`` in ``rtl/vfu_pkg.sv``, 8 in this release). Cycles are cycles of ``clk`` unless the ring is named.
+
+Arithmetic
+----------
+
+Samples and coefficients are 16-bit two's complement. Each tile computes eight outputs, one per lane, for its own
+channel. For a filter of ``T`` taps whose window starts at sample ``s``::
+
+    acc[lane] = sum over j = 0 .. T-1 of coef[j] * x[s + j + lane]
+
+Every product is the exact 32-bit value. The sum is kept in 40 bits without saturation and wraps modulo 2^40 (a
+filter of up to 256 taps cannot wrap). On drain each lane is converted with the op's shift ``sh`` (0 to 31)::
+
+    y = saturate16( floor( (acc + half) / 2^sh ) ),   half = 2^(sh-1) for sh > 0, else 0
+
+which is an arithmetic shift right with rounding half up, followed by saturation to -32768 .. 32767.
+Lane ``k`` of a 128-bit vector is bits ``16k+15 .. 16k``.
+
+Op encoding
+-----------
+
+Every op is 48 bits. Bits 47 to 45 hold the opcode.
+
+=========  ==========  ===================================================================
+opcode     name        action
+=========  ==========  ===================================================================
+``000``    FIRU        FIR, register pairs stepping upwards
+``001``    FIRD        FIR, register pairs stepping downwards
+``010``    MOVE        return one register-file entry of every tile
+``011``    LOADC       write coefficient words from the sample port
+``100``    SWAP        free the oldest 32 vectors of every tile's sample store
+``101``..  illegal     accepted, dropped and counted in the ring register ``ERRORS``
+``111``
+=========  ==========  ===================================================================
+
+FIRU and FIRD fields:
+
+=========  ============  =========================================================================
+bits       field         meaning
+=========  ============  =========================================================================
+44:37      ``taps``      tap count minus one (``T`` = 1 .. 256)
+36:29      ``cbase``     coefficient word address of tap 0
+28:25      ``base``      entry ``A`` of the first register pair
+24         ``clear``     the first tap starts a new sum in a fresh accumulator bank
+23         ``drain``     after the last tap the sum is converted and returned
+22:18      ``shift``     ``sh`` of the conversion (used only with ``drain``)
+17:14      ``lcount``    number of loads, 0 .. E-1
+13:10      ``lentry``    register-file entry of load 0
+9:4        ``lvec``      sample-store position (0 .. 63) of load 0
+3:0        ``wb``        write-back entry for the drained result, 15 for none
+=========  ============  =========================================================================
+
+MOVE uses ``entry`` in bits 28:25. LOADC uses ``count`` (words minus one, 1 .. 256) in bits 44:37 and the first word
+address in bits 36:29. SWAP has no fields. Bits that an op does not use are ignored.
+
+An op is illegal, and is dropped and counted, when its opcode is 101 to 111, or when ``base``, ``entry`` or (with
+``lcount`` above 0) ``lentry`` is E or more, ``lcount`` is E or more, or ``wb`` lies from E to 14.
+
+FIR
+---
+
+A FIR op runs ``T`` taps, one per cycle, through ``K = ceil(T / 8)`` register pairs. Pair ``k`` of FIRU is the entries
+``(base + k, base + k + 1)`` and of FIRD ``(base - k, base - k + 1)``, all modulo E. The window of a pair joins entry A
+(elements 0 to 7) and entry B (elements 8 to 15); at offset ``o`` it gives ``w[lane] = element[o + lane]``.
+
+* FIRU: tap ``j`` uses pair ``j / 8`` at offset ``j mod 8`` and coefficient word ``cbase + j``.
+* FIRD: pair 0 runs offsets 0 to ``r - 1``, where ``r = T - 8(K - 1)``, and every later pair offsets 0 to 7. Pair ``k``
+  at offset ``o`` uses coefficient word ``cbase + 8(K - 1 - k) + o``.
+
+Offsets always ascend. Coefficient word addresses wrap modulo 256. A FIRD op therefore gives exactly the sum of the FIRU op
+whose base is ``base - K + 1`` with the same ``T`` and ``cbase``; the tap order does not change the exact sum.
+
+Accumulation. Each tile has two banks of eight 40-bit accumulators. An op with ``clear`` switches to the other bank
+and starts its sum with the first product. An op without ``clear`` adds to the bank that the previous FIR left open.
+After reset the first FIR must have ``clear``; otherwise its result is undefined. An op with ``drain`` returns the eight
+converted lanes of every tile, and with ``wb`` below E also writes them into entry ``wb`` of its tile.
+
+Loads. Load ``i`` (0 .. ``lcount``-1) copies the tile's stored vector at position ``lvec + i`` (FIRU) or
+``lvec - i`` (FIRD), modulo 64, into entry ``lentry + i`` (FIRU) or ``lentry - i`` (FIRD), modulo E, in every tile.
+Load ``i`` lands after the op's pair ``i`` has been read and before its pair ``i + 2`` is read; a load with ``i >= K``
+lands after the op's last pair. The op must not read the target of load ``i`` in its pair ``i + 1``: the data seen
+there is undefined. Later ops always see the landed value, because issue waits for it.
+
+MOVE returns entry ``entry`` of every tile, tile 0 first. It reads the register file after every earlier op's loads
+and write-backs into that entry have landed.
+
+Register-file access order. Within one op, reads and loads follow the rule above. Between ops, every op sees the
+effect of all earlier ops. When a load and a write-back target the same entry in the same cycle, the write-back wins
+(this needs both in one op, since issue otherwise orders them).
+
+Sample store
+------------
+
+Each tile has a circular store of 64 sample vectors. The ``n``-th vector accepted for tile ``t`` since reset
+(``n`` from 0) has position ``n mod 64``. A position named by an op's load means the vector ``n`` with that position
+inside the current window, which starts at ``32 * (SWAPs issued since reset)`` and is 64 vectors long. A vector for tile
+``t`` is accepted only while tile ``t`` holds fewer than 64 vectors of the window, and an op whose loads name a vector
+not yet accepted waits. SWAP moves the window on by 32 once no earlier op still has loads to read.
+
+Coefficient store
+-----------------
+
+One word of 128 bits for each of 256 tap addresses; bits ``16t+15 .. 16t`` hold the coefficient of tile ``t``. LOADC
+writes ``count`` words from address ``first`` upwards (modulo 256), taking the next ``count`` sample-port beats tagged
+``coef`` in port order. LOADC waits until no earlier FIR still reads coefficients, and every later op waits until the
+LOADC has written its last word. The coefficient store is not cleared by reset.
+
+Top ports (``vfu``)
+-------------------
+
+==================  =====  ====  ===========================================================================
+port                dir    bits  meaning
+==================  =====  ====  ===========================================================================
+``clk``             in     1     core clock, 943 ps
+``rst_n``           in     1     core reset, active low, asynchronous to ``clk``
+``ring_clk``        in     1     ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``      in     1     ring reset, active low, asynchronous to ``ring_clk``
+``op_valid``        in     1     op transfer request
+``op_data``         in     48    op
+``op_ready``        out    1     op accepted when high with ``op_valid``
+``smp_valid``       in     1     sample-port transfer request
+``smp_tag``         in     4     0 .. 7 a sample vector of that tile, 8 ``coef`` a coefficient word, 9 .. 15 illegal
+``smp_data``        in     128   vector or coefficient word
+``smp_ready``       out    1     beat accepted when high with ``smp_valid``
+``res_valid``       out    1     result beat offered
+``res_tag``         out    3     tile number of the beat
+``res_data``        out    128   eight lanes of one tile
+``res_ready``       in     1     beat taken when high with ``res_valid``
+``ring_in``         in     8     ring bytes, on ``ring_clk``
+``ring_out``        out    8     ring bytes, on ``ring_clk``
+``scan_en``         in     1     scan shift enable, 0 in functional mode
+``scan_in``         in     8     scan chain inputs
+``scan_out``        out    8     scan chain outputs
+==================  =====  ====  ===========================================================================
+
+Every transfer port follows the valid/ready rule: a beat is transferred in a cycle where both are high, and a source
+keeps its beat and valid stable until it is taken. ``op_ready`` and ``smp_ready`` come straight from flip-flops, and
+``res_ready`` reaches flip-flops only.
+
+Results. Each op that returns results (FIR with ``drain``, or MOVE) gives eight beats, ``res_tag`` 0 to 7 in order,
+and ops return in the order they were accepted. Illegal ops, LOADC, SWAP and FIR ops without ``drain`` return nothing.
+Up to 512 beats are buffered; when ``res_ready`` stays low the buffer fills and then the op port stops.
+
+Latency. With no hold in force, the first beat of a FIR with ``drain`` is offered ``T + 11`` cycles after the op is
+accepted, and the beat of tile ``k`` in cycle ``T + 11 + k``. A MOVE's first beat comes 8 cycles after acceptance. The
+bound of the specification is ``T + 14``.
+
+Rate. For filters of 8 or more taps, the op stream below returns one vector for every tile every ``T`` cycles with
+every multiplier busy (64 MACs per cycle), provided the sample port keeps up and ``res_ready`` is high.
+
+When issue holds an op
+----------------------
+
+Ops issue in order, one FIR every ``T`` cycles at most and one MOVE per cycle. An accepted op waits in the two-entry
+op buffer, and ``op_ready`` falls once both entries are full, in these cases only:
+
+====================  =======================================================================================
+hold                  the op waits while
+====================  =======================================================================================
+result credit         it returns results and fewer than 8 of the 512 buffer entries are free
+result slot           it returns results and its first beat would reach the collector less than 8 cycles after
+                      the previous result op's first beat
+write-back            it reads (a pair or MOVE) or loads an entry whose write-back has not yet landed in every tile
+load in flight        it reads (a pair or MOVE) an entry whose earlier load has not yet landed in every tile
+load slot             it has loads and the spine is still carrying an earlier op's loads
+coefficients          it is a LOADC and an earlier FIR still reads coefficients, or it follows a LOADC that has
+                      not written its last word
+swap                  it is a SWAP and an earlier op still has loads to read from the store
+sample                a vector that its loads name has not been accepted at the sample port
+pause                 the ring register ``CTRL.pause`` is 1
+====================  =======================================================================================
+
+The sample port stops (``smp_ready`` low) while the beat at its head is a sample vector for a full tile, or a
+coefficient word and no LOADC takes it. Because the port is in order, the producer must keep this order to avoid a
+deadlock: the coefficient words of a LOADC follow every sample vector that ops issued before the LOADC need, and
+sample vectors that need space freed by a SWAP issued after the LOADC follow its coefficient words.
+
+Illegal sample tags (9 to 15) are accepted, dropped and counted in ``ERRORS``.
+
+Op stream for a filter
+----------------------
+
+The op stream, chosen by the core's issue stage, decides the loads and directions. For one channel per tile, output
+``m`` uses stored vectors ``m`` to ``m + V - 1``, where ``V = ceil((T + 7) / 8)``. The stream first loads vectors 0 to
+E-1 into entries 0 to E-1 (ops with ``T = 1`` and no ``drain``). Then:
+
+* ``T <= 8(E - 1)``: output ``m`` is one FIRU op with ``base = m mod E``, ``clear`` and ``drain``, and one load of
+  vector ``m + E`` into entry ``m mod E``. Each output costs one vector per tile.
+* ``T > 8(E - 1)``: outputs alternate between FIRU and FIRD chains of ops of at most ``8(E - 1)`` taps, the first op
+  with ``clear`` and the last with ``drain``. Each op loads, after each pair, the vector that a later pair or the next
+  output needs into the entry that pair has freed, so that the ``E - 1`` vectors left in the register file start the
+  next output. Each output costs at most ``V - E + 1`` vectors per tile (26 at ``T = 256`` with E = 8).
+
+``model/vfu_schedule.py`` generates this stream for every ``T`` from 1 to 256 and checks it against the model.
+
+Resets
+------
+
+``rst_n`` resets the core domain. It is sampled by a two-flop synchroniser and must be low at one rising edge of
+``clk`` at least. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing
+is accepted: ``op_ready`` and ``smp_ready`` are low and ``res_valid`` is low. Both ready outputs rise within 24 cycles
+after ``rst_n`` rises. A core reset discards every op, sample beat and result in flight, empties the result buffer and
+the sample store (the window returns to vector 0), returns all 512 credits, leaves the accumulator banks and register
+file undefined and keeps the coefficient store. The ring keeps running, and its counters read 0 at the next snapshot.
+
+``ring_rst_n`` resets the ring domain alone: ``ring_out`` is 0, a frame in progress is lost and ``CTRL`` returns to 0
+(so a pause ends). The core keeps running.
+
+Ring
+----
+
+The ring is a chain of nodes, each passing ``ring_in`` to ``ring_out`` one ``ring_clk`` cycle later. Idle bytes are 0.
+A frame is three bytes on consecutive cycles: header, address, data.
+
+=========  ======================================================================
+header     meaning
+=========  ======================================================================
+bit 7      1: first byte of a frame
+bit 6      1: write, 0: read
+bit 5      done: set by the target node
+bits 4:0   hop count: the node that sees 0 with ``done`` clear is the target
+=========  ======================================================================
+
+A node that sees a header with ``done`` clear and a hop count above 0 passes it with the count less one. The target
+passes the header with ``done`` set, passes the address, and for a read replaces the data byte with the register's
+value; for a write it writes the data byte into the register and passes it on. Headers with ``done`` set pass
+unchanged. Between frames a node takes a byte as a header only when bit 7 is set.
+
+==========  ========  ======  ======  ==================================================================
+address     name      access  reset   content
+==========  ========  ======  ======  ==================================================================
+``0x00``    ID        R       0x57    identity
+``0x01``    PARAM     R       E       register-file entries
+``0x02``    CTRL      R/W     0x00    bit 0 ``pause``: issue holds every op while set. Bit 1 ``snap``:
+                                      writing 1 requests a snapshot of the core counters; it reads 1 until
+                                      the snapshot has been copied. Other bits read 0.
+``0x03``    STATUS    R       --      bit 0 ``paused``: the core has seen ``pause``. Bit 1 ``active``:
+                                      the core is out of reset. Other bits read 0.
+``0x04``    OPS_LO    R       0       snapshot of ops accepted since core reset, bits 7:0
+``0x05``    OPS_HI    R       0       bits 15:8
+``0x06``    BEATS_LO  R       0       snapshot of result beats taken since core reset, bits 7:0
+``0x07``    BEATS_HI  R       0       bits 15:8
+``0x08``    ERRORS    R       0       snapshot of illegal ops plus illegal sample tags, saturating at 255
+others      --        R       0       writes ignored
+==========  ========  ======  ======  ==================================================================
+
+A write of ``CTRL`` while a snapshot is pending keeps ``snap`` set. STATUS bits follow the core with a synchroniser's
+delay (a few ``ring_clk`` cycles).
+
+Tile ports (``vfu_tile``)
+-------------------------
+
+The tile sees ops, coefficients and load beats from the spine stage beside it and has no flow control. Cycle 0 is the
+cycle in which ``op_valid`` is high at the tile's pins.
+
+================  =====  ====  =========================================================================
+port              dir    bits  meaning
+================  =====  ====  =========================================================================
+``clk``           in     1     core clock
+``rst_n``         in     1     synchronous reset, active low, already synchronised
+``op_valid``      in     1     an op (FIRU, FIRD or MOVE) is at the pins; other opcodes are ignored
+``op_data``       in     48    op
+``coef_data``     in     16    coefficient of tap ``j`` in cycle ``1 + j``
+``smp_valid``     in     1     load beat
+``smp_entry``     in     4     entry written by the load beat
+``smp_data``      in     128   vector written by the load beat
+``res_valid``     out    1     result at the pins
+``res_data``      out    128   eight lanes
+``scan_en``       in     1     scan shift enable
+``scan_in``       in     4     scan chain inputs
+``scan_out``      out    4     scan chain outputs
+================  =====  ====  =========================================================================
+
+======================================  =====================================================
+event                                   cycle
+======================================  =====================================================
+op at the pins                          0
+coefficient of tap ``j`` at the pins    ``1 + j``
+register-file read of tap ``j``         ``2 + j`` (sees writes made up to cycle ``1 + j``)
+FIR result (``drain``) at the pins      ``T + 7``
+write-back into entry ``wb``            written in cycle ``T + 7``, readable from ``T + 8``
+MOVE read of port C                     2
+MOVE result at the pins                 4
+next op accepted                        ``T`` after a FIR, 1 after a MOVE
+======================================  =====================================================
+
+A load beat writes ``smp_data`` into entry ``smp_entry`` in the cycle it is at the pins; reads from the next cycle see
+it. The top sends load ``i`` of an op to tile ``t`` in the tile's cycle ``10 + 8i + t``, which meets the rule in the
+FIR section. The driver of a tile must keep two results from the same cycle; the top's result-slot hold does so.
+``res_valid`` is low in every other cycle, and ``res_data`` is then 0.

@@ -1,0 +1,182 @@
+Wattlebird-VFU plan
+===================
+
+Wattlebird-VFU is the FIR window-and-tap unit of one vector DSP core, built as an ASAP7 hard macro that closes at
+943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with 5% on-chip variation. Eight identical tiles, each a hardened partition,
+sit in one column. The top holds the op and sample feeders, five 256x128 single-port SRAMs, the spine that carries
+ops, coefficients and load beats down the column, the result collector and the control ring. What is seen at the
+ports and registers is in the interface specification (``doc/interface.rst``); this document covers how it is built.
+
+The tap sequencer follows the older reprogrammable SIMD filter engine described in the reference document on that
+engine (sections 3 and 4.1). There, each basic computing element holds its coefficients in registers beside an 8-bit
+pipelined multiplier and a 24-bit accumulating adder, and the repeat register RD1 reissues one command a counted
+number of times without loop overhead. Here one op likewise runs ``T`` multiply-accumulates, the coefficients stream
+beside the datapath, and the 40-bit accumulators are wider than the 32-bit products.
+
+Levels and names
+----------------
+
+=================  =========================================================================
+item               name
+=================  =========================================================================
+levels             ``vfu`` (top), ``vfu_tile`` (tile)
+clocks             ``clk`` (core), ``ring_clk`` (ring)
+resets             ``rst_n``, ``ring_rst_n`` (active low)
+modes              ``func``, ``shift``
+tile instances     ``u_tile_0`` (north) to ``u_tile_7`` (south)
+SRAM               ``fakeram_256x128`` behind ``vfu_sram_256x128``
+clock gate         ICG cell behind ``vfu_clock_gate``
+synchroniser       ``vfu_sync``
+=================  =========================================================================
+
+Op timing
+---------
+
+Cycle 0 is the cycle in which an op is accepted at the west port. Without contention:
+
+=====  ==================================================================================
+cycle  event
+=====  ==================================================================================
+0      op accepted into the op buffer
+1      issue checks the holds, writes spine stage 0, starts the coefficient read of tap 0
+2      op at tile 0's pins (tile cycle 0)
+3      coefficient of tap 0 at tile 0's pins (tile cycle 1)
+T+9    tile 0's result at its east pins (tile cycle T+7)
+T+10   collector register
+T+11   output stage, first beat on the result port
+=====  ==================================================================================
+
+Tile ``k`` runs ``k`` cycles behind tile 0, so its beat follows in cycle ``T + 11 + k``. The bound is ``T + 14``, so
+three cycles are spare for an extra spine register if placement needs one.
+
+Tile (``vfu_tile``)
+-------------------
+
+=================  ===============================================================================================
+unit               content
+=================  ===============================================================================================
+register file      E entries of 128 bits in flip-flops, read ports A and B (window pair) and C (MOVE), write
+                   ports W0 (load) and W1 (write-back); one clock gate per entry, enabled by a write to that entry
+window network     joins A and B into 16 elements and selects the eight at offset 0 to 8
+multipliers        eight 16x16 signed, two stages: partial products and compression, then the final adder
+accumulators       two banks of eight 40-bit registers; bank select and clear sit inside the one-cycle add
+convert            per lane: arithmetic shift right 0 to 31 with the rounding bit, then round half up and
+                   saturate into the result register
+tap sequencer      op register, tap counter, pair, offset, bank state, write-back timing
+=================  ===============================================================================================
+
+Pipeline in tile cycles (op at the west pins in cycle 0):
+
+============  =====================================================================================
+cycle         stage
+============  =====================================================================================
+0             op at the pins, captured into the op register
+1 + j         sequencer presents tap ``j``: entry numbers of the pair and the offset, from registers;
+              coefficient ``j`` at the pins, captured
+2 + j         read ports A and B, window, into the operand register
+3 + j         partial products and compression
+4 + j         final adder into the product register
+5 + j         accumulate (first tap of a ``clear`` op: the product alone)
+T + 5         shift of the drained bank
+T + 6         round and saturate into the result register
+T + 7         result at the east pins, write-back W1
+============  =====================================================================================
+
+The read path (entry select, 16-element window, operand register) is the longest path of the tile. It has one cycle,
+no multicycle exception and no added stage, because the latency bound leaves none. Entry numbers and the offset
+therefore come straight from sequencer flip-flops, decoded one cycle early into one-hot selects.
+
+The sequencer takes the next op in the cycle after the last tap is presented, so ops follow with no bubble. With two
+banks, an op that clears starts in the bank that is not being drained.
+
+Top (``vfu``)
+-------------
+
+=================  ===============================================================================================
+unit               content
+=================  ===============================================================================================
+op buffer          two-entry skid buffer at the west edge, ``op_ready`` from a flip-flop
+issue              decode, the holds of the interface specification, op counters for the ring
+coefficient read   one coefficient-SRAM read per tap cycle of an issued FIR, address rule of the FIR section
+sample store       two SRAMs holding 64 vectors per tile, with a write buffer in front
+feeder             reads the sample store for the load beats of issued ops
+spine              eight stages beside the tiles' west edges: op, coefficient slices of its own and later
+                   tiles, one load beat (tile, entry, vector), the core reset and the done bit
+collector          registered OR of the eight tiles' registered results, tag from the valid bits
+output buffer      two SRAMs as a 512-entry FIFO with a bypass to the output stage
+result port        two-entry skid buffer at the east edge
+ring node          byte-serial node on ``ring_clk`` with the register map of the interface specification
+crossings          ``vfu_sync`` two-flop synchronisers; toggle request and acknowledge for the counter snapshot
+resets             one synchroniser each; the core reset is held for 12 cycles and piped down the spine
+=================  ===============================================================================================
+
+Issue keeps small counters instead of scoreboards. An op issued in cycle ``I`` reaches tile ``t`` in cycle
+``I + 1 + t``. Load ``i`` for tile ``t`` is in spine stage 0 in cycle ``I + 11 + 8i + t``, so it lands at the tile in
+its cycle ``10 + 8i + t``. The holds therefore reduce to:
+
+* load in flight: at issue, entry ``e`` targeted by load ``i`` gets a countdown of ``16 + 8i``. A later op waits
+  while any entry it reads has a count above 0 (its earliest read in tile 7 is 2 cycles after arrival).
+* write-back: at issue of a ``drain`` op with ``wb`` below E, entry ``wb`` gets a countdown of ``T + 6``.
+* load slot: an op with loads waits until the previous op's ``8 * lcount`` beats have left issue.
+* result slot: issue keeps the cycle at which the last result op's first beat reaches the collector (``I + T + 9``
+  for a FIR, ``I + 6`` for a MOVE) and waits until the new op's is at least 8 cycles later.
+* result credit: a 10-bit counter, less 8 at issue of a result op, plus 1 at each beat taken at the result port.
+
+Sample store. Vector ``n`` of tile ``t`` lies in SRAM ``(n + t) mod 2`` at word ``32t + (n mod 64) div 2``. The
+feeder reads tiles 0 to 7 of one vector on successive cycles, and the port usually writes the same way, so reads and
+writes alternate between the SRAMs. The feeder always wins an SRAM; port writes wait in a four-entry buffer that
+drains one write a cycle into an SRAM the feeder does not use (two writes when the feeder is idle). This keeps a read
+and a write every cycle at ``T = 8``, where each half-store ping-pong of the earlier plan drops to half rate. A
+vector counts as accepted for the sample hold once it has left the write buffer.
+
+Output buffer. Result ops alternate between the two output SRAMs (counting only ops that return results). Each holds
+32 ops of 8 beats. A write always wins over a read of the same SRAM; the read retries next cycle. When the FIFO is
+empty and the result port has room, a beat bypasses the SRAMs.
+
+Resets. ``rst_n`` passes a two-flop synchroniser and then a counter that holds the internal reset for 12 more cycles.
+The reset travels down the spine beside the op, one stage per tile, and a done bit returns from the last stage; only
+then do ``op_ready`` and ``smp_ready`` rise. ``ring_rst_n`` passes its own synchroniser on ``ring_clk``. Both are
+synchronous resets inside, because the kit's scan flip-flops have no asynchronous reset.
+
+Crossings. ``CTRL.pause`` and the status bits cross through ``vfu_sync``. A counter snapshot is requested by a toggle
+from the ring side; the core copies its counters into a holding register, then returns the toggle; the ring side copies
+the holding register, which no longer changes, into its registers.
+
+Floorplan
+---------
+
+The tile is about 120 x 60 um (2:1, wider than tall) at 52% starting utilisation, bit-sliced in eight lane bands
+from north to south. From west to east: pins and sequencer, register file, window and multipliers, accumulators,
+convert, result pins. The register file sits in a region about 26 um wide over the tile's height, about 22% of the
+area and abutting the multipliers. Inputs are on the west edge and outputs on the east edge, lane ``k`` ordered north
+to south on both.
+
+The top is about 180 x 720 um (1:4) at 52% starting utilisation, counting tiles and SRAMs as placed instances. The tile
+column fills the south and middle with channels of at most 12 um; a west strip holds the spine and an east strip the
+collector, the output SRAMs (stacked, pins facing the column) and the result port. The north region holds the op and
+sample registers by the west edge, issue and feeder logic, and the coefficient SRAM and both input SRAMs in a row,
+unrotated with pins facing west, each behind a pin channel of at least 10 um. The exact outline follows the trial
+synthesis and is fixed at RTL freeze.
+
+Clocks
+------
+
+``clk`` enters at the north edge and drives the top's flip-flops, the five SRAMs and the eight tile clock pins. The top's
+tree is balanced against each tile's insertion delay from the tile's timing views, and the SRAM clock pins hang on the
+register tree. ``ring_clk`` reaches only the ring node. In ``shift`` mode both clocks run at 100 MHz with ``scan_en``
+at 1.
+
+Test
+----
+
+Full scan on the kit's SDFH flip-flops. The tile has four chains; the top joins them through the column on its
+``scan_in[3:0]`` and ``scan_out[3:0]``, puts its own core-clock flip-flops on chains 4 to 6 and the ring flip-flops on
+chain 7. No chain mixes clocks, and the reset synchronisers stay out of the chains. Clock gates are the kit's ICG with
+the test enable on ``scan_en``.
+
+Power
+-----
+
+Tile: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Top: the same lower grid in its own areas, and M8 and M9
+straps over the whole macro, joined through M7. The static drop limit of 3% is shared: 2.4% for the top, with 3.5 mW
+for each SRAM, and 0.6% inside a tile.

@@ -3,7 +3,8 @@ Wattlebird-VFU interface
 
 This document specifies what is seen at the ports and registers of both levels, the top ``vfu`` and the tile
 ``vfu_tile``. A testbench can be written from it alone. ``E`` is the number of register-file entries
-(``VFU_ENTRIES`` in ``rtl/vfu_pkg.sv``, 8 in this release). Cycles are cycles of ``clk`` unless the ring is named.
+(``VFU_ENTRIES`` in ``rtl/vfu_pkg.sv``, 12 in this release, chosen from the allowed 6 to 12 after trial
+synthesis). Cycles are cycles of ``clk`` unless the ring is named.
 
 Arithmetic
 ----------
@@ -100,7 +101,9 @@ Each tile has a circular store of 64 sample vectors. The ``n``-th vector accepte
 (``n`` from 0) has position ``n mod 64``. A position named by an op's load means the vector ``n`` with that position
 inside the current window, which starts at ``32 * (SWAPs issued since reset)`` and is 64 vectors long. A vector for tile
 ``t`` is accepted only while tile ``t`` holds fewer than 64 vectors of the window, and an op whose loads name a vector
-not yet accepted waits. SWAP moves the window on by 32 once no earlier op still has loads to read.
+not yet accepted waits. SWAP moves the window on by 32, freeing its oldest 32 positions, once no earlier op still has
+loads to read from those positions. An op stream that keeps the rate places each SWAP at least two ops after the last
+op that loads from the positions it frees.
 
 Coefficient store
 -----------------
@@ -165,12 +168,14 @@ hold                  the op waits while
 result credit         it returns results and fewer than 8 of the 512 buffer entries are free
 result slot           it returns results and its first beat would reach the collector less than 8 cycles after
                       the previous result op's first beat
-write-back            it reads (a pair or MOVE) or loads an entry whose write-back has not yet landed in every tile
-load in flight        it reads (a pair or MOVE) an entry whose earlier load has not yet landed in every tile
+write-back            it reads (a pair or MOVE) or loads an entry whose write-back would land in some tile after
+                      the op's first read of it there
+load in flight        it reads (a pair or MOVE) or writes back to an entry whose earlier load would land in some
+                      tile after the op's first read of it there
 load slot             it has loads and the spine is still carrying an earlier op's loads
 coefficients          it is a LOADC and an earlier FIR still reads coefficients, or it follows a LOADC that has
                       not written its last word
-swap                  it is a SWAP and an earlier op still has loads to read from the store
+swap                  it is a SWAP and an earlier op still has loads to read from the positions it frees
 sample                a vector that its loads name has not been accepted at the sample port
 pause                 the ring register ``CTRL.pause`` is 1
 ====================  =======================================================================================
@@ -194,7 +199,7 @@ E-1 into entries 0 to E-1 (ops with ``T = 1`` and no ``drain``). Then:
 * ``T > 8(E - 1)``: outputs alternate between FIRU and FIRD chains of ops of at most ``8(E - 1)`` taps, the first op
   with ``clear`` and the last with ``drain``. Each op loads, after each pair, the vector that a later pair or the next
   output needs into the entry that pair has freed, so that the ``E - 1`` vectors left in the register file start the
-  next output. Each output costs at most ``V - E + 1`` vectors per tile (26 at ``T = 256`` with E = 8).
+  next output. Each output costs at most ``V - E + 1`` vectors per tile (22 at ``T = 256`` with E = 12).
 
 ``model/vfu_schedule.py`` generates this stream for every ``T`` from 1 to 256 and checks it against the model.
 
@@ -202,7 +207,8 @@ Resets
 ------
 
 ``rst_n`` resets the core domain. It is sampled by a two-flop synchroniser and must be low at one rising edge of
-``clk`` at least. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing
+``clk`` at least. ``op_ready`` and ``smp_ready`` fall within 3 cycles after ``rst_n`` falls; a transfer taken in those
+cycles is discarded. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing
 is accepted: ``op_ready`` and ``smp_ready`` are low and ``res_valid`` is low. Both ready outputs rise within 24 cycles
 after ``rst_n`` rises. A core reset discards every op, sample beat and result in flight, empties the result buffer and
 the sample store (the window returns to vector 0), returns all 512 credits, leaves the accumulator banks and register
@@ -249,7 +255,8 @@ address     name      access  reset   content
 others      --        R       0       writes ignored
 ==========  ========  ======  ======  ==================================================================
 
-A write of ``CTRL`` while a snapshot is pending keeps ``snap`` set. STATUS bits follow the core with a synchroniser's
+Writing ``snap`` as 1 while a snapshot is pending has no further effect. ``ERRORS`` counts an illegal op
+when issue drops it and an illegal tag when it reaches the head of the sample port, a few cycles after acceptance. STATUS bits follow the core with a synchroniser's
 delay (a few ``ring_clk`` cycles).
 
 Tile ports (``vfu_tile``)
@@ -291,5 +298,6 @@ next op accepted                        ``T`` after a FIR, 1 after a MOVE
 
 A load beat writes ``smp_data`` into entry ``smp_entry`` in the cycle it is at the pins; reads from the next cycle see
 it. The top sends load ``i`` of an op to tile ``t`` in the tile's cycle ``10 + 8i + t``, which meets the rule in the
-FIR section. The driver of a tile must keep two results from the same cycle; the top's result-slot hold does so.
+FIR section. The driver of a tile must never make two results fall in the same cycle, and must send the next op no earlier than
+the table allows; the top's holds do both.
 ``res_valid`` is low in every other cycle, and ``res_data`` is then 0.

@@ -121,6 +121,12 @@ its cycle ``10 + 8i + t``. The holds therefore reduce to:
 * result slot: issue keeps the cycle at which the last result op's first beat reaches the collector (``I + T + 9``
   for a FIR, ``I + 6`` for a MOVE) and waits until the new op's is at least 8 cycles later.
 * result credit: a 10-bit counter, less 8 at issue of a result op, plus 1 at each beat taken at the result port.
+* write after load: a ``drain`` op whose ``wb`` entry still counts down from an earlier load waits, so that the
+  write-back lands last.
+* swap: each half of the window (32 positions) keeps a countdown of ``8 + 8 * lcount`` from the issue of the last op
+  that loads from it; a SWAP waits until the half it frees reaches 0.
+* tile busy: the next FIR or MOVE waits ``T`` cycles after a FIR, and a LOADC waits the same count for the last
+  coefficient read.
 
 Sample store. Vector ``n`` of tile ``t`` lies in SRAM ``(n + t) mod 2`` at word ``32t + (n mod 64) div 2``. The
 feeder reads tiles 0 to 7 of one vector on successive cycles, and the port usually writes the same way, so reads and

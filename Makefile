@@ -1,0 +1,114 @@
+LEVEL ?= vfu_tile
+BUILD := build/$(LEVEL)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON ?= designs/$(LEVEL).json
+ABSTRACT_FROM ?= place
+
+include tools/tools.mk
+
+export LEVEL BUILD THREADS PLATFORM_DIR DESIGN_JSON ABSTRACT_FROM
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+STAGES := floorplan pdn scan gplace place
+.DEFAULT_GOAL := place
+CORNERS := slow typical fast
+.PHONY: FORCE synth $(STAGES) abstract ci-flow eqcheck-tile equivalence check-layout clean-level
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+stage_common = tools/tools.mk $(wildcard flow/common/*.tcl) $(wildcard flow/$(LEVEL)/settings.tcl) $(wildcard constraints/$(LEVEL)_*.sdc)
+
+# the top maps the tile and the SRAM by their slow views
+blackboxes_vfu := vfu_tile
+macro_libs_vfu = build/vfu_tile/abstract/vfu_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+BLACKBOXES = $(blackboxes_$(LEVEL))
+MACRO_LIBS = $(macro_libs_$(LEVEL))
+export BLACKBOXES MACRO_LIBS
+
+# stage inputs: a stage reruns when the content of one of these changes
+inputs_synth = tools/synth.tcl tools/tools.mk $(DESIGN_JSON) $(design_files) constraints/$(LEVEL)_func.sdc $(MACRO_LIBS)
+inputs_floorplan = $(BUILD)/synth.v flow/$(LEVEL)/floorplan.tcl $(stage_common) $(needs_floorplan_$(LEVEL))
+inputs_pdn = $(BUILD)/floorplan.odb flow/$(LEVEL)/pdn.tcl $(stage_common)
+inputs_scan = $(BUILD)/pdn.odb flow/$(LEVEL)/scan.tcl $(stage_common)
+inputs_gplace = $(BUILD)/scan.odb flow/$(LEVEL)/gplace.tcl $(stage_common)
+inputs_place = $(BUILD)/gplace.odb flow/$(LEVEL)/place.tcl $(stage_common)
+inputs_abstract = $(BUILD)/$(ABSTRACT_FROM).odb flow/$(LEVEL)/abstract.tcl $(stage_common)
+settings_synth = BLACKBOXES=$(BLACKBOXES)
+settings_abstract = ABSTRACT_FROM=$(ABSTRACT_FROM)
+
+# the top places the tile by its abstract
+tile_views := build/vfu_tile/abstract/vfu_tile.lef $(foreach corner,$(CORNERS),build/vfu_tile/abstract/vfu_tile_$(corner).lib)
+needs_floorplan_vfu := $(tile_views)
+
+stamps := $(foreach stage,synth $(STAGES) abstract,$(BUILD)/stamps/$(stage).sha)
+$(stamps): $(BUILD)/stamps/%.sha: $$(inputs_%) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) $(settings_$*)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# stages
+synth: $(BUILD)/synth.v
+$(STAGES): %: $(BUILD)/%.odb
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(BUILD)/logs
+	$(synthesize)
+
+$(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
+	@mkdir -p $(BUILD)/logs
+	$(call place_and_route,flow/$(LEVEL)/$*.tcl,$(BUILD)/logs/$*.log)
+
+# abstract: the LEF, and each corner's timing view in a session of its own
+abstract: $(BUILD)/abstract/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(LEVEL)_$(corner).lib)
+
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract.sha
+	@mkdir -p $(@D) $(BUILD)/logs
+	VIEW=lef $(call place_and_route,flow/$(LEVEL)/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
+
+$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract.sha
+	@mkdir -p $(@D) $(BUILD)/logs
+	VIEW=$* $(call place_and_route,flow/$(LEVEL)/abstract.tcl,$(BUILD)/logs/abstract_$*.log)
+
+ifneq ($(LEVEL),vfu_tile)
+$(tile_views): tile-abstract ;
+.PHONY: tile-abstract
+tile-abstract:
+	$(MAKE) LEVEL=vfu_tile DESIGN_JSON=designs/vfu_tile.json abstract
+endif
+
+# layout checks on the tile's placed database
+check-layout:
+	python3 scripts/check_layout.py --settings flow/vfu_tile/settings.tcl --floorplan build/vfu_tile/floorplan.def --placed build/vfu_tile/$(or $(CHECK_STAGE),place).def
+
+# continuous integration: the tile through global placement, then its own checks
+ci-flow:
+	$(MAKE) LEVEL=vfu_tile gplace
+	LEVEL=vfu_tile BUILD=build/vfu_tile STAGE=gplace $(call place_and_route,flow/common/ci_checks.tcl,build/vfu_tile/logs/ci_checks.log)
+	$(MAKE) LEVEL=vfu_tile check-layout CHECK_STAGE=gplace
+
+# equivalence of the netlist after global placement with the RTL, scan outputs left out and scan_en held low
+eq_dir = $(realpath $(BUILD))/equivalence
+EQ_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+
+eqcheck-tile:
+	$(MAKE) LEVEL=vfu_tile gplace equivalence
+
+equivalence: $(BUILD)/gplace.odb
+	test -d "$(realpath $(BUILD))"
+	rm -rf $(eq_dir)
+	mkdir -p $(eq_dir)/in/lib
+	$(call equivalence_reference,$(LEVEL),$(eq_dir)/in/ref.v,scan_out,$(design_files))
+	python3 tools/drop_ports.py scan_out < $(BUILD)/gplace.v > $(eq_dir)/in/net.v
+	cp -r $(BUILD)/synth_stages $(eq_dir)/in/stages
+	for lib in $(EQ_LIBS); do zcat -f $$lib > $(eq_dir)/in/lib/$$(basename $$lib .gz); done
+	cp tools/equivalence_$(LEVEL).yaml $(eq_dir)/job.yaml
+	$(call prove_equal,$(eq_dir),job.yaml)
+
+clean-level:
+	rm -rf $(BUILD)
+
+# test, bench, signoff and ci

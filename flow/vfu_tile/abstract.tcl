@@ -1,0 +1,38 @@
+source flow/common/setup.tcl
+
+set view $::env(VIEW)
+set source $::env(ABSTRACT_FROM)
+file mkdir $build/abstract
+
+if {$view eq "lef"} {
+  read_db $build/$source.odb
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+  exit
+}
+
+# one corner a session, so that no view takes another corner's clock-to-output
+read_libraries $view
+read_db $build/$source.odb
+
+# the top counts its own drivers, so the views are written without the port drivers
+set channel [open constraints/${level}_func.sdc]
+set constraints [read $channel]
+close $channel
+regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
+set view_sdc $build/abstract/${level}_$view.sdc
+set channel [open $view_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+
+set ::clock_tree_built [expr {$source ni {floorplan pdn scan gplace place}}]
+read_sdc $view_sdc
+source $platform/setRC.tcl
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[design_is_routed]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name ${level}_$view -cell_name $level $build/abstract/${level}_$view.lib

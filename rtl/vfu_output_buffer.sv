@@ -1,0 +1,153 @@
+module vfu_output_buffer
+  import vfu_pkg::*;
+  import vfu_top_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  input  logic                                 beat_valid,
+  input  logic [TAG_BITS-1:0]                  beat_tag,
+  input  logic [VECTOR_WIDTH-1:0]              beat_data,
+
+  output logic                                 push_valid,
+  output logic [TAG_BITS-1:0]                  push_tag,
+  output logic [VECTOR_WIDTH-1:0]              push_data,
+  input  logic                                 push_ready,
+  input  logic [1:0]                           port_held,
+  input  logic                                 port_taken,
+  output logic                                 beat_taken,
+
+  output logic [1:0]                           ram_chip_enable,
+  output logic [1:0]                           ram_write_enable,
+  output logic [1:0][RAM_ADDRESS_BITS-1:0]     ram_address,
+  output logic [VECTOR_WIDTH-1:0]              ram_write_data,
+  input  logic [1:0][VECTOR_WIDTH-1:0]         ram_read_data
+);
+
+  // beat b of the stream lies in sram b[3] (the parity of its op) at word {b[8:4], b[2:0]}
+  logic [RESULT_POINTER_BITS:0]    write_pointer;
+  logic [RESULT_POINTER_BITS:0]    read_pointer;
+  logic                            stored;
+  logic                            in_flight;
+  logic                            flight_ram;
+  logic [TAG_BITS-1:0]             flight_tag;
+  logic                            held_valid;
+  logic [TAG_BITS-1:0]             held_tag;
+  logic [VECTOR_WIDTH-1:0]         held_data;
+
+  logic                            empty;
+  logic                            bypass;
+  logic                            store;
+  logic                            write_ram;
+  logic                            read_ram;
+  logic                            crowded;
+  logic                            launch;
+  logic [VECTOR_WIDTH-1:0]         flight_data;
+  logic                            from_held;
+  logic                            from_flight;
+  logic                            hold_flight;
+
+  assign write_ram = write_pointer[3];
+  assign read_ram = read_pointer[3];
+
+  // a beat bypasses the srams only behind an empty buffer
+  assign stored = write_pointer != read_pointer;
+  assign empty = ~stored & ~in_flight & ~held_valid;
+  assign bypass = beat_valid & empty & push_ready;
+  assign store = beat_valid & ~bypass;
+
+  // a read is launched only when the held register and the port's two entries have room for it
+  // even if the port gives nothing away: at most two of the in-flight read, the held register and
+  // the port's two entries may be full; a write wins its sram, and with beats stored every
+  // collector beat is a write
+  assign crowded = (in_flight & held_valid & (port_held[0] | port_held[1]))
+                 | ((in_flight | held_valid) & port_held[0] & port_held[1]);
+  assign launch = stored & ~crowded & ~(beat_valid & (write_ram == read_ram));
+
+  assign flight_data = flight_ram ? ram_read_data[1] : ram_read_data[0];
+  assign from_held = held_valid & push_ready;
+  assign from_flight = in_flight & ~held_valid & push_ready;
+  assign hold_flight = in_flight & ~from_flight;
+
+  assign push_valid = bypass | from_held | from_flight;
+
+  always_comb begin
+    if (bypass) begin
+      push_tag = beat_tag;
+      push_data = beat_data;
+    end else if (held_valid) begin
+      push_tag = held_tag;
+      push_data = held_data;
+    end else begin
+      push_tag = flight_tag;
+      push_data = flight_data;
+    end
+  end
+
+  for (genvar ram = 0; ram < 2; ram++) begin : g_ram
+    logic write_here;
+    logic read_here;
+
+    assign write_here = store & (write_ram == 1'(ram));
+    assign read_here = launch & (read_ram == 1'(ram));
+
+    assign ram_chip_enable[ram] = write_here | read_here;
+    assign ram_write_enable[ram] = write_here;
+    assign ram_address[ram] = write_here ? {write_pointer[RESULT_POINTER_BITS-1:4], write_pointer[2:0]}
+                                         : {read_pointer[RESULT_POINTER_BITS-1:4], read_pointer[2:0]};
+  end
+
+  assign ram_write_data = beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      in_flight <= 1'b0;
+      held_valid <= 1'b0;
+      beat_taken <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + (RESULT_POINTER_BITS + 1)'(store);
+      read_pointer <= read_pointer + (RESULT_POINTER_BITS + 1)'(launch);
+      in_flight <= launch;
+      held_valid <= hold_flight | (held_valid & ~from_held);
+      beat_taken <= port_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      flight_ram <= read_ram;
+      flight_tag <= read_pointer[TAG_BITS-1:0];
+    end
+  end
+
+  // read data that has to wait for the port
+  logic held_clock;
+
+  vfu_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (hold_flight),
+    .test_enable (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_tag <= flight_tag;
+    held_data <= flight_data;
+  end
+
+  // the beats of each op arrive tile 0 first, so the stream position gives the tag
+  always_ff @(posedge clk) begin
+    if (rst_n & store) begin
+      assert (beat_tag == write_pointer[TAG_BITS-1:0])
+        else $error("output buffer: beat tag %0d at stream position %0d", beat_tag, write_pointer);
+    end
+    if (rst_n & hold_flight & held_valid) begin
+      assert (from_held)
+        else $error("output buffer: read data arrived with no room");
+    end
+  end
+
+endmodule

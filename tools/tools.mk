@@ -30,3 +30,8 @@ endef
 define equivalence_reference
 $(SYNTH) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) --findings $(2).findings -o $(2) $(4)
 endef
+
+# simulation of a bench run with plusargs: $(call simulate_bench,FILELIST,TOP,PLUSARGS,LOG)
+define simulate_bench
+$(SIM) sim -f $(1) --top $(2) $(3) > $(4) 2>&1
+endef

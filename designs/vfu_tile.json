@@ -36,7 +36,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chain",
+      "+test=short",
+      "+test=arith",
+      "+test=fird",
+      "+test=move",
+      "+test=writeback",
+      "+test=loads",
+      "+test=reset",
+      "+test=illegal",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,15 +77,18 @@ Offsets always ascend. Coefficient word addresses wrap modulo 256. A FIRD op the
 whose base is ``base - K + 1`` with the same ``T`` and ``cbase``; the tap order does not change the exact sum.
 
 Accumulation. Each tile has two banks of eight 40-bit accumulators. An op with ``clear`` switches to the other bank
-and starts its sum with the first product. An op without ``clear`` adds to the bank that the previous FIR left open.
+and starts its sum with the first product. An op without ``clear`` adds to the bank that the previous FIR left open,
+even when that FIR drained it.
 After reset the first FIR must have ``clear``; otherwise its result is undefined. An op with ``drain`` returns the eight
 converted lanes of every tile, and with ``wb`` below E also writes them into entry ``wb`` of its tile.
 
 Loads. Load ``i`` (0 .. ``lcount``-1) copies the tile's stored vector at position ``lvec + i`` (FIRU) or
 ``lvec - i`` (FIRD), modulo 64, into entry ``lentry + i`` (FIRU) or ``lentry - i`` (FIRD), modulo E, in every tile.
-Load ``i`` lands after the op's pair ``i`` has been read and before its pair ``i + 2`` is read; a load with ``i >= K``
-lands after the op's last pair. The op must not read the target of load ``i`` in its pair ``i + 1``: the data seen
-there is undefined. Later ops always see the landed value, because issue waits for it.
+Load ``i`` lands after the op's pair ``i`` has been read and before its pair ``i + 2`` is read, or before pair
+``i + 3`` in a FIRD op whose first pair is partial (``r < 8``); a load with ``i >= K`` lands after the op's last pair.
+The op must not read the target of load ``i`` before that: the data seen there is undefined, and may differ between
+tiles. Later ops always see the landed value, because issue waits for it. An op must not both load and write back
+the same entry. Reading a pair counts as reading both of its entries, even where a one-tap pair never uses entry B.
 
 MOVE returns entry ``entry`` of every tile, tile 0 first. It reads the register file after every earlier op's loads
 and write-backs into that entry have landed.
@@ -154,7 +157,8 @@ accepted, and the beat of tile ``k`` in cycle ``T + 11 + k``. A MOVE's first bea
 bound of the specification is ``T + 14``.
 
 Rate. For filters of 8 or more taps, the op stream below returns one vector for every tile every ``T`` cycles with
-every multiplier busy (64 MACs per cycle), provided the sample port keeps up and ``res_ready`` is high.
+every multiplier busy (64 MACs per cycle), provided the sample port keeps up and ``res_ready`` is high. A SWAP costs
+no cycle when it is placed at least two ops after the last op that loads from the positions it frees.
 
 When issue holds an op
 ----------------------
@@ -199,7 +203,9 @@ E-1 into entries 0 to E-1 (ops with ``T = 1`` and no ``drain``). Then:
 * ``T > 8(E - 1)``: outputs alternate between FIRU and FIRD chains of ops of at most ``8(E - 1)`` taps, the first op
   with ``clear`` and the last with ``drain``. Each op loads, after each pair, the vector that a later pair or the next
   output needs into the entry that pair has freed, so that the ``E - 1`` vectors left in the register file start the
-  next output. Each output costs at most ``V - E + 1`` vectors per tile (22 at ``T = 256`` with E = 12).
+  next output. The outputs cost ``V - E + 1`` vectors per tile on average (22 at ``T = 256`` with E = 12): a FIRU
+output loads one more, because it also brings in the first vector of the FIRD output after it, and a FIRD output one
+fewer.
 
 ``model/vfu_schedule.py`` generates this stream for every ``T`` from 1 to 256 and checks it against the model.
 
@@ -207,15 +213,16 @@ Resets
 ------
 
 ``rst_n`` resets the core domain. It is sampled by a two-flop synchroniser and must be low at one rising edge of
-``clk`` at least. ``op_ready`` and ``smp_ready`` fall within 3 cycles after ``rst_n`` falls; a transfer taken in those
-cycles is discarded. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing
+``clk`` at least. ``op_ready`` and ``smp_ready`` are low from the fourth rising edge of ``clk`` that samples ``rst_n``
+low; a transfer taken at the three edges before is discarded. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing
 is accepted: ``op_ready`` and ``smp_ready`` are low and ``res_valid`` is low. Both ready outputs rise within 24 cycles
 after ``rst_n`` rises. A core reset discards every op, sample beat and result in flight, empties the result buffer and
 the sample store (the window returns to vector 0), returns all 512 credits, leaves the accumulator banks and register
 file undefined and keeps the coefficient store. The ring keeps running, and its counters read 0 at the next snapshot.
 
-``ring_rst_n`` resets the ring domain alone: ``ring_out`` is 0, a frame in progress is lost and ``CTRL`` returns to 0
-(so a pause ends). The core keeps running.
+``ring_rst_n`` resets the ring domain alone: ``ring_out`` is 0 from the third ``ring_clk`` edge after it falls, a
+frame in progress is lost and ``CTRL`` returns to 0 (so a pause ends). The node takes frames again from the second
+``ring_clk`` cycle after ``ring_rst_n`` rises. The core keeps running.
 
 Ring
 ----
@@ -247,7 +254,7 @@ address     name      access  reset   content
                                       the snapshot has been copied. Other bits read 0.
 ``0x03``    STATUS    R       --      bit 0 ``paused``: the core has seen ``pause``. Bit 1 ``active``:
                                       the core is out of reset. Other bits read 0.
-``0x04``    OPS_LO    R       0       snapshot of ops accepted since core reset, bits 7:0
+``0x04``    OPS_LO    R       0       snapshot of ops accepted since core reset (illegal ones too), bits 7:0
 ``0x05``    OPS_HI    R       0       bits 15:8
 ``0x06``    BEATS_LO  R       0       snapshot of result beats taken since core reset, bits 7:0
 ``0x07``    BEATS_HI  R       0       bits 15:8
@@ -270,7 +277,7 @@ port              dir    bits  meaning
 ================  =====  ====  =========================================================================
 ``clk``           in     1     core clock
 ``rst_n``         in     1     synchronous reset, active low, already synchronised
-``op_valid``      in     1     an op (FIRU, FIRD or MOVE) is at the pins; other opcodes are ignored
+``op_valid``      in     1     an op (FIRU, FIRD or MOVE) is at the pins; other opcodes are ignored and take no slot
 ``op_data``       in     48    op
 ``coef_data``     in     16    coefficient of tap ``j`` in cycle ``1 + j``
 ``smp_valid``     in     1     load beat

@@ -64,7 +64,7 @@ flow_source $platform/setRC.tcl
 
 # cells
 set_dont_use [list *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* DHL* DLL*]
-unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use ICGx1_ASAP7_75t_L
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # registers stay as written and store the source's value
@@ -75,11 +75,12 @@ set_design_rules -same_polarity
 # room for what placement adds on the late paths
 set_layout_estimate -figures {derate 0.05}
 
-# optimised as one, but each cell keeps its module's path, by which the layout finds the units;
-# in the tile the register file and the window keep their borders, or their read and select gates join the top's
-set_keep_hierarchy -all -across
+# the tile is optimised as one, but each cell keeps its module's path, by which the layout finds the units, and the
+# register file and the window keep their borders, or their read and select gates join the sequencer's;
+# the top keeps flat dotted names, which its crossing constraints name
 set borders {vfu_tile {vfu_register_file vfu_window}}
 if {[dict exists $borders $level]} {
+  set_keep_hierarchy -all -across
   set_keep_hierarchy [dict get $borders $level]
 }
 

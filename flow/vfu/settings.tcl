@@ -1,0 +1,48 @@
+# floorplan: utilisation counts the tiles and srams as placed instances; the width follows the tile column and strips
+set core_utilisation 0.52
+set core_aspect_range {3.6 4.4}
+set core_margin 2.16
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# tile column in the south and middle
+set tile_master vfu_tile
+set tile_prefix u_tile_
+set west_strip 20.0
+set tile_channel 10.0
+set tile_channel_max 12.0
+set east_strip 40.0
+
+# srams behind their wrappers, each with its own pin channel of 10 to 16 um
+set sram_master fakeram_256x128
+set north_srams {u_coef_ram u_in_ram_0 u_in_ram_1}
+set east_srams {u_out_ram_0 u_out_ram_1}
+set sram_channel 16.0
+set sram_channel_min 10.0
+
+# keep-outs around macros: west, south, east, north; equal on every side, as row cutting and the grid take the sides
+# in different orders
+set tile_halo {1.08 1.08 1.08 1.08}
+set sram_halo {2.16 2.16 2.16 2.16}
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer M4
+set north_pin_layer M5
+set result_pin_layer M6
+set pin_pitch 0.48
+set result_pin_pitch 0.512
+set supply_pin_layer M9
+
+# scan: chains 0 to 3 run through the tiles in the netlist, 4 to 6 hold the core flip-flops, 7 the ring flip-flops
+set ring_chain 7
+set scan_chain_clocks {clk {4 5 6} ring_clk {7}}
+set scan_column_width 5.0
+set reset_sync_cells {u_reset_control.u_core_reset_sync.* u_reset_control.u_ring_reset_sync.*}
+set sync_first_stages {*_sync.first_stage*}
+
+# placement
+set place_density 0.60
+set sram_channel_density 0.5

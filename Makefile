@@ -20,7 +20,8 @@ CORNERS := slow typical fast
 .PHONY: FORCE synth $(STAGES) abstract ci-flow eqcheck-tile equivalence check-layout clean-level
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-stage_common = tools/tools.mk $(wildcard flow/common/*.tcl) $(wildcard flow/$(LEVEL)/settings.tcl) $(wildcard constraints/$(LEVEL)_*.sdc)
+stage_common = tools/tools.mk $(filter-out flow/common/ci_checks.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl flow/$(LEVEL)/*_procs.tcl) \
+  $(wildcard constraints/$(LEVEL)_*.sdc)
 
 # the top maps the tile and the SRAM by their slow views
 blackboxes_vfu := vfu_tile
@@ -112,3 +113,30 @@ clean-level:
 	rm -rf $(BUILD)
 
 # test, bench, signoff and ci
+include tests/bench.mk
+include tests/bench_top.mk
+
+.PHONY: test check-top-layout signoff-function early ci signoff
+
+SIGNOFF_JOBS ?= 8
+
+# model, tile bench and top bench, each run in the simulator's two-state build
+test: model-test bench-tile bench-top
+
+check-top-layout:
+	python3 scripts/check_top_floorplan.py --settings flow/vfu/settings.tcl --floorplan build/vfu/floorplan.def \
+	  --placed build/vfu/$(or $(CHECK_STAGE),place).def --tile-lef build/vfu_tile/abstract/vfu_tile.lef
+
+# the sign-off command's function checks of both levels, each into a folder of its own
+signoff-function:
+	signoff run signoff/vfu_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/vfu_tile_function
+	signoff run signoff/vfu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/vfu_function
+
+# constraints and taps of every level before routing: the tile on its placed DEF, the top on its netlist
+early:
+	$(MAKE) LEVEL=vfu_tile gplace
+	signoff run signoff/vfu_tile.toml --early build/vfu_tile/gplace.def -j $(SIGNOFF_JOBS) --out build/ci/vfu_tile_early
+	$(MAKE) LEVEL=vfu synth
+	signoff run signoff/vfu.toml --early build/vfu/synth.v -j $(SIGNOFF_JOBS) --out build/ci/vfu_early
+
+ci: model-test signoff-function ci-flow eqcheck-tile early

@@ -66,7 +66,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate_short",
+      "+test=rate_long",
+      "+test=hazards",
+      "+test=arithmetic",
+      "+test=sample_order",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=backpressure",
+      "+test=random_a",
+      "+test=random_b"
     ]
   },
   "spec": "doc/interface.rst",

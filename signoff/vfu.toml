@@ -30,3 +30,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 4 to 7 are stitched by location after the first global placement"
+
+# scan ports, clocks and resets, and every port in shift mode, where no budget of the specification applies:
+# the scan ports face chains of registers at the edge, as the spine does
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -15,7 +15,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks all_inputs all
     return $found
   }]
 }
-load_stage $stage slow
+if {[file exists flow/$level/views.tcl]} {
+  source flow/$level/views.tcl
+  load_top_stage $stage slow
+} else {
+  load_stage $stage slow
+}
 foreach query $unmatched {
   lappend failures "constraint matches nothing: $query"
 }

@@ -185,7 +185,8 @@ pause                 the ring register ``CTRL.pause`` is 1
 ====================  =======================================================================================
 
 The sample port stops (``smp_ready`` low) while the beat at its head is a sample vector for a full tile, or a
-coefficient word and no LOADC takes it. Because the port is in order, the producer must keep this order to avoid a
+coefficient word and no LOADC takes it. It can also stop for a cycle while its four-entry write buffer is full, which
+does not happen when vectors arrive in tile order at one beat per cycle against a feeder reading one per cycle. Because the port is in order, the producer must keep this order to avoid a
 deadlock: the coefficient words of a LOADC follow every sample vector that ops issued before the LOADC need, and
 sample vectors that need space freed by a SWAP issued after the LOADC follow its coefficient words.
 

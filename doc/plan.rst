@@ -130,13 +130,16 @@ its cycle ``10 + 8i + t``. The holds therefore reduce to:
 
 Sample store. Vector ``n`` of tile ``t`` lies in SRAM ``(n + t) mod 2`` at word ``32t + (n mod 64) div 2``. The
 feeder reads tiles 0 to 7 of one vector on successive cycles, and the port usually writes the same way, so reads and
-writes alternate between the SRAMs. The feeder always wins an SRAM; port writes wait in a four-entry buffer that
-drains one write a cycle into an SRAM the feeder does not use (two writes when the feeder is idle). This keeps a read
-and a write every cycle at ``T = 8``, where each half-store ping-pong of the earlier plan drops to half rate. A
-vector counts as accepted for the sample hold once it has left the write buffer.
+writes alternate between the SRAMs except at vector boundaries. The feeder always wins an SRAM. Port writes wait in
+a four-entry buffer, and each SRAM that the feeder does not read in a cycle takes the oldest vector waiting for it
+(both SRAMs when the feeder is idle). A vector also waits for any older vector of its own tile, so each tile's
+vectors are written, and counted as accepted for the sample hold, in order. Drained strictly in order, the buffer
+would lose a write at every vector boundary where the port and the feeder meet on one SRAM, which held the port to
+57 MACs per cycle at ``T = 8``; filled by halves, as first planned, the store would drop to half rate.
 
 Output buffer. Result ops alternate between the two output SRAMs (counting only ops that return results). Each holds
-32 ops of 8 beats. A write always wins over a read of the same SRAM; the read retries next cycle. When the FIFO is
+32 ops of 8 beats. Every result beat, bypassed or stored, takes the next stream position; the position's low three
+bits give the tag of a stored beat and bit 3 its SRAM. A write always wins over a read of the same SRAM; the read retries next cycle. When the FIFO is
 empty and the result port has room, a beat bypasses the SRAMs.
 
 Resets. ``rst_n`` passes a two-flop synchroniser and then a counter that holds the internal reset for 12 more cycles.

@@ -25,7 +25,8 @@ module vfu_output_buffer
   input  logic [1:0][VECTOR_WIDTH-1:0]         ram_read_data
 );
 
-  // beat b of the stream lies in sram b[3] (the parity of its op) at word {b[8:4], b[2:0]}
+  // beat b of the stream lies in sram b[3] (the parity of its op) at word {b[8:4], b[2:0]}; a
+  // bypassed beat also takes its stream position, because the position gives the tag of stored beats
   logic [RESULT_POINTER_BITS:0]    write_pointer;
   logic [RESULT_POINTER_BITS:0]    read_pointer;
   logic                            stored;
@@ -108,8 +109,8 @@ module vfu_output_buffer
       held_valid <= 1'b0;
       beat_taken <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + (RESULT_POINTER_BITS + 1)'(store);
-      read_pointer <= read_pointer + (RESULT_POINTER_BITS + 1)'(launch);
+      write_pointer <= write_pointer + (RESULT_POINTER_BITS + 1)'(beat_valid);
+      read_pointer <= read_pointer + (RESULT_POINTER_BITS + 1)'(launch | bypass);
       in_flight <= launch;
       held_valid <= hold_flight | (held_valid & ~from_held);
       beat_taken <= port_taken;
@@ -140,7 +141,7 @@ module vfu_output_buffer
 
   // the beats of each op arrive tile 0 first, so the stream position gives the tag
   always_ff @(posedge clk) begin
-    if (rst_n & store) begin
+    if (rst_n & beat_valid) begin
       assert (beat_tag == write_pointer[TAG_BITS-1:0])
         else $error("output buffer: beat tag %0d at stream position %0d", beat_tag, write_pointer);
     end

@@ -28,7 +28,7 @@ module vfu_sample_store
   input  logic [1:0][VECTOR_WIDTH-1:0]              ram_read_data
 );
 
-  localparam int SLOT_BITS = $clog2(WRITE_BUFFER_ENTRIES);
+  localparam int SLOTS = WRITE_BUFFER_ENTRIES;
   localparam logic [FILL_BITS-1:0] FULL = FILL_BITS'(STORE_VECTORS);
   localparam logic [FILL_BITS-1:0] ALMOST_FULL = FILL_BITS'(STORE_VECTORS - 1);
 
@@ -36,7 +36,7 @@ module vfu_sample_store
   // window has passed
   function automatic logic [FILL_BITS-1:0] fill_step(
     input logic [FILL_BITS-1:0] value,
-    input logic [1:0]           added,
+    input logic                 added,
     input logic                 swap
   );
     return value + FILL_BITS'(added) - (swap ? FILL_BITS'(HALF_VECTORS) : '0);
@@ -47,26 +47,35 @@ module vfu_sample_store
   logic                       is_illegal;
   logic [TAG_BITS-1:0]        tile;
   logic [TILES-1:0]           full;
-  logic [SLOT_BITS:0]         count;
+  logic [SLOTS-1:0]           slot_valid;
   logic                       accept;
 
   assign is_sample = ~head_tag[3];
   assign is_illegal = head_tag > COEF_TAG;
   assign tile = head_tag[TAG_BITS-1:0];
-  assign accept = head_valid & is_sample & ~full[tile] & (count != (SLOT_BITS + 1)'(WRITE_BUFFER_ENTRIES));
+  assign accept = head_valid & is_sample & ~full[tile] & ~&slot_valid;
   assign head_pop = accept | coef_take | (head_valid & is_illegal);
   assign tag_error = head_valid & is_illegal;
 
-  // write buffer
-  logic [TAG_BITS-1:0]        entry_tile [WRITE_BUFFER_ENTRIES];
-  logic [POSITION_BITS-1:0]   entry_position [WRITE_BUFFER_ENTRIES];
-  logic [VECTOR_WIDTH-1:0]    entry_data [WRITE_BUFFER_ENTRIES];
-  logic [SLOT_BITS-1:0]       write_slot;
-  logic [SLOT_BITS-1:0]       first_slot;
-  logic [SLOT_BITS-1:0]       second_slot;
+  // write buffer: a vector takes the lowest free slot
+  logic [SLOTS-1:0]           free_slot;
+  logic [TAG_BITS-1:0]        entry_tile [SLOTS];
+  logic [POSITION_BITS-1:0]   entry_position [SLOTS];
+  logic [VECTOR_WIDTH-1:0]    entry_data [SLOTS];
+  logic [SLOTS-1:0]           entry_ram;
   logic [POSITION_BITS-1:0]   position [TILES];
 
-  for (genvar slot = 0; slot < WRITE_BUFFER_ENTRIES; slot++) begin : g_slot
+  always_comb begin
+    free_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_valid[slot]) begin
+        free_slot = '0;
+        free_slot[slot] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic                     slot_clock;
     logic [TAG_BITS-1:0]      slot_tile;
     logic [POSITION_BITS-1:0] slot_position;
@@ -74,7 +83,7 @@ module vfu_sample_store
 
     vfu_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (accept & (write_slot == SLOT_BITS'(slot))),
+      .enable      (accept & free_slot[slot]),
       .test_enable (scan_en),
       .gated_clock (slot_clock)
     );
@@ -88,54 +97,86 @@ module vfu_sample_store
     assign entry_tile[slot] = slot_tile;
     assign entry_position[slot] = slot_position;
     assign entry_data[slot] = slot_data;
+    assign entry_ram[slot] = slot_position[0] ^ slot_tile[0];
   end
 
-  // vector n of tile t lies in sram (n + t) mod 2, so the feeder and the port take turns
-  logic                       first_ram;
-  logic                       second_ram;
-  logic                       read_ram;
-  logic                       drain_first;
-  logic                       drain_second;
-  logic [RAM_ADDRESS_BITS-1:0] first_word;
-  logic [RAM_ADDRESS_BITS-1:0] second_word;
-  logic [RAM_ADDRESS_BITS-1:0] read_word;
+  // older[s][o]: slot o holds a vector accepted before the one in slot s. waits[s][o]: that vector
+  // is also of the same tile, and slot s waits for it, so that each tile's vectors reach the srams
+  // in order. Both hold only slots still in the buffer.
+  logic [SLOTS-1:0]           older [SLOTS];
+  logic [SLOTS-1:0]           waits [SLOTS];
+  logic [SLOTS-1:0]           same_as_head;
+  logic [SLOTS-1:0]           blocked;
 
-  assign second_slot = first_slot + 1'b1;
-  assign first_ram = entry_position[first_slot][0] ^ entry_tile[first_slot][0];
-  assign second_ram = entry_position[second_slot][0] ^ entry_tile[second_slot][0];
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_age
+    assign same_as_head[slot] = entry_tile[slot] == tile;
+    assign blocked[slot] = |waits[slot];
+  end
+
+  // vector n of tile t lies in sram (n + t) mod 2. The feeder always wins an sram, and each sram
+  // takes the oldest vector waiting for it. A buffer drained in order would lose a write at each
+  // vector boundary where the port and the feeder both stay on one sram.
+  logic                       read_ram;
+  logic [RAM_ADDRESS_BITS-1:0] read_word;
+  logic [1:0]                 write;
+  logic [1:0][SLOTS-1:0]      write_select;
+  logic [SLOTS-1:0]           drained;
+
   assign read_ram = read_position[0] ^ read_tile[0];
-  assign first_word = {entry_tile[first_slot], entry_position[first_slot][POSITION_BITS-1:1]};
-  assign second_word = {entry_tile[second_slot], entry_position[second_slot][POSITION_BITS-1:1]};
   assign read_word = {read_tile, read_position[POSITION_BITS-1:1]};
 
-  // the feeder always wins an sram; the oldest write goes first, and two go when the feeder is idle
-  assign drain_first = (count != '0) & (~read_valid | (first_ram != read_ram));
-  assign drain_second = drain_first & (count > (SLOT_BITS + 1)'(1)) & ~read_valid & (second_ram != first_ram);
-
   for (genvar ram = 0; ram < 2; ram++) begin : g_ram
-    logic read_here;
-    logic first_here;
-    logic second_here;
+    logic [SLOTS-1:0]            candidate;
+    logic                        read_here;
+    logic [RAM_ADDRESS_BITS-1:0] write_word;
+    logic [VECTOR_WIDTH-1:0]     write_data;
+
+    assign candidate = slot_valid & ~blocked & (ram[0] ? entry_ram : ~entry_ram);
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
+      assign write_select[ram][slot] = candidate[slot] & ~|(older[slot] & candidate);
+    end
 
     assign read_here = read_valid & (read_ram == 1'(ram));
-    assign first_here = drain_first & (first_ram == 1'(ram));
-    assign second_here = drain_second & (second_ram == 1'(ram));
+    assign write[ram] = |candidate & ~read_here;
 
-    assign ram_chip_enable[ram] = read_here | first_here | second_here;
-    assign ram_write_enable[ram] = first_here | second_here;
-    assign ram_address[ram] = read_here ? read_word : (first_here ? first_word : second_word);
-    assign ram_write_data[ram] = first_here ? entry_data[first_slot] : entry_data[second_slot];
+    always_comb begin
+      write_word = '0;
+      write_data = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (write_select[ram][slot]) begin
+          write_word = write_word | {entry_tile[slot], entry_position[slot][POSITION_BITS-1:1]};
+          write_data = write_data | entry_data[slot];
+        end
+      end
+    end
+
+    assign ram_chip_enable[ram] = read_here | write[ram];
+    assign ram_write_enable[ram] = write[ram];
+    assign ram_address[ram] = read_here ? read_word : write_word;
+    assign ram_write_data[ram] = write_data;
   end
+
+  assign drained = (write[0] ? write_select[0] : '0) | (write[1] ? write_select[1] : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= '0;
-      first_slot <= '0;
-      count <= '0;
+      slot_valid <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        older[slot] <= '0;
+        waits[slot] <= '0;
+      end
     end else begin
-      write_slot <= write_slot + SLOT_BITS'(accept);
-      first_slot <= first_slot + SLOT_BITS'(drain_first) + SLOT_BITS'(drain_second);
-      count <= count + (SLOT_BITS + 1)'(accept) - (SLOT_BITS + 1)'(drain_first) - (SLOT_BITS + 1)'(drain_second);
+      slot_valid <= (slot_valid & ~drained) | (accept ? free_slot : '0);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (accept & free_slot[slot]) begin
+          older[slot] <= slot_valid & ~drained;
+          waits[slot] <= slot_valid & ~drained & same_as_head;
+        end else begin
+          older[slot] <= older[slot] & ~drained;
+          waits[slot] <= waits[slot] & ~drained;
+        end
+      end
     end
   end
 
@@ -146,15 +187,28 @@ module vfu_sample_store
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     localparam logic [TAG_BITS-1:0] THIS_TILE = TAG_BITS'(t);
     logic                   taken;
-    logic [1:0]             written;
+    logic [SLOTS-1:0]       of_tile;
+    logic                   written;
     logic [FILL_BITS-1:0]   pending_kept;
     logic [FILL_BITS-1:0]   pending_taken;
 
     assign taken = accept & (tile == THIS_TILE);
-    assign pending_kept = fill_step(pending[t], 2'd0, swap_issued);
-    assign pending_taken = fill_step(pending[t], 2'd1, swap_issued);
-    assign written = 2'(drain_first & (entry_tile[first_slot] == THIS_TILE))
-                   + 2'(drain_second & (entry_tile[second_slot] == THIS_TILE));
+    assign pending_kept = fill_step(pending[t], 1'b0, swap_issued);
+    assign pending_taken = fill_step(pending[t], 1'b1, swap_issued);
+
+    // a tile's younger vector waits for its older one, so a tile has at most one write a cycle
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_of_tile
+      assign of_tile[slot] = entry_tile[slot] == THIS_TILE;
+    end
+
+    assign written = |(drained & of_tile);
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ($onehot0(drained & of_tile))
+          else $error("sample store: two writes of tile %0d in one cycle", t);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

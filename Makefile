@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .SECONDEXPANSION:
 
-STAGES := floorplan pdn scan gplace place
+STAGES := floorplan pdn scan gplace place cts route final
 .DEFAULT_GOAL := place
 CORNERS := slow typical fast
 .PHONY: FORCE synth $(STAGES) abstract ci-flow eqcheck-tile equivalence check-layout clean-level
@@ -37,6 +37,9 @@ inputs_pdn = $(BUILD)/floorplan.odb flow/$(LEVEL)/pdn.tcl $(stage_common)
 inputs_scan = $(BUILD)/pdn.odb flow/$(LEVEL)/scan.tcl $(stage_common)
 inputs_gplace = $(BUILD)/scan.odb flow/$(LEVEL)/gplace.tcl $(stage_common)
 inputs_place = $(BUILD)/gplace.odb flow/$(LEVEL)/place.tcl $(stage_common)
+inputs_cts = $(BUILD)/place.odb flow/$(LEVEL)/cts.tcl $(stage_common)
+inputs_route = $(BUILD)/cts.odb flow/$(LEVEL)/route.tcl $(stage_common)
+inputs_final = $(BUILD)/route.odb flow/$(LEVEL)/final.tcl $(wildcard flow/$(LEVEL)/*.py) $(stage_common)
 inputs_abstract = $(BUILD)/$(ABSTRACT_FROM).odb flow/$(LEVEL)/abstract.tcl $(stage_common)
 settings_synth = BLACKBOXES=$(BLACKBOXES)
 settings_abstract = ABSTRACT_FROM=$(ABSTRACT_FROM)
@@ -140,3 +143,8 @@ early:
 	signoff run signoff/vfu.toml --early build/vfu/synth.v -j $(SIGNOFF_JOBS) --out build/ci/vfu_early
 
 ci: model-test signoff-function ci-flow eqcheck-tile early
+
+# layout picture of a saved stage, drawn by OpenROAD without a display
+picture:
+	QT_QPA_PLATFORM=offscreen STAGE=$(or $(STAGE),place) openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }

@@ -163,8 +163,10 @@ no cycle when it is placed at least two ops after the last op that loads from th
 When issue holds an op
 ----------------------
 
-Ops issue in order, one FIR every ``T`` cycles at most and one MOVE per cycle. An accepted op waits in the two-entry
-op buffer, and ``op_ready`` falls once both entries are full, in these cases only:
+Ops issue in order, one FIR every ``T`` cycles at most and one MOVE per cycle. An op issues in the cycle it leaves the
+two-entry op buffer; without a hold that is the cycle after acceptance, and a FIR's first beat follows ``T + 10``
+cycles after its issue (a MOVE's 7). An accepted op waits in the buffer, and ``op_ready`` falls once both entries are
+full, in these cases only. Counts are in cycles from the issue of the earlier op.
 
 ====================  =======================================================================================
 hold                  the op waits while
@@ -172,17 +174,22 @@ hold                  the op waits while
 result credit         it returns results and fewer than 8 of the 512 buffer entries are free
 result slot           it returns results and its first beat would reach the collector less than 8 cycles after
                       the previous result op's first beat
-write-back            it reads (a pair or MOVE) or loads an entry whose write-back would land in some tile after
-                      the op's first read of it there
-load in flight        it reads (a pair or MOVE) or writes back to an entry whose earlier load would land in some
-                      tile after the op's first read of it there
-load slot             it has loads and the spine is still carrying an earlier op's loads
-coefficients          it is a LOADC and an earlier FIR still reads coefficients, or it follows a LOADC that has
-                      not written its last word
-swap                  it is a SWAP and an earlier op still has loads to read from the positions it frees
+write-back            it reads (a pair or MOVE) or loads entry ``wb`` of an earlier FIR with ``drain``, and fewer
+                      than ``T + 6`` cycles have passed
+load in flight        it reads (a pair or MOVE) or writes back to the target entry of an earlier op's load ``i``,
+                      and fewer than ``16 + 8i`` cycles have passed
+load slot             it has loads and the spine is still carrying an earlier op's loads (``8 * lcount`` cycles)
+tile busy             it is a FIR or MOVE and fewer than ``T`` cycles have passed since the previous FIR
+coefficients          it is a LOADC and fewer than ``T`` cycles have passed since the previous FIR, or it
+                      follows a LOADC that has not written its last word
+swap                  it is a SWAP and fewer than ``8 + 8 * lcount`` cycles have passed since the last op that
+                      loads from the positions it frees
 sample                a vector that its loads name has not been accepted at the sample port
 pause                 the ring register ``CTRL.pause`` is 1
 ====================  =======================================================================================
+
+The counts are the latest cycles at which a load or write-back lands in tile 7 against the earliest read of a new
+op there, so an op never sees an old value, whichever of its pairs reads the entry.
 
 The sample port stops (``smp_ready`` low) while the beat at its head is a sample vector for a full tile, or a
 coefficient word and no LOADC takes it. It can also stop for a cycle while its four-entry write buffer is full, which
@@ -309,3 +316,7 @@ it. The top sends load ``i`` of an op to tile ``t`` in the tile's cycle ``10 + 8
 FIR section. The driver of a tile must never make two results fall in the same cycle, and must send the next op no earlier than
 the table allows; the top's holds do both.
 ``res_valid`` is low in every other cycle, and ``res_data`` is then 0.
+
+The tile's reset is synchronous. A result due after the first reset cycle is dropped (``res_valid`` stays low), an op
+in progress is abandoned, and the register file and accumulators are undefined afterwards. The top holds a tile's
+reset for at least 13 cycles.

@@ -1,7 +1,7 @@
 LEVEL ?= vfu_tile
 BUILD := build/$(LEVEL)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-DESIGN_JSON ?= designs/$(LEVEL).json
+DESIGN_JSON := designs/$(LEVEL).json
 ABSTRACT_FROM ?= place
 
 include tools/tools.mk

@@ -36,9 +36,11 @@ top-p4      +77.1   0.0       -14.2     3570.2      22,317  2.2%
 top-p5      +62.2   0.0       -14.2     3487.1      21,430  1.3%
 ==========  ======  ========  ========  ==========  ======  ======
 
-Times in ps, cell area in um2 of standard cells. top-p3 repeated top-p2. top-p5 is the top RTL before the output
-buffer and sample store fixes of the same day. Its worst path (+62.2 ps) lies inside the sample store, 27 logic
-levels, and the next runs from the op buffer's read pointer to ``op_ready`` (+70.8 ps). Every class of boundary path
+Times in ps, cell area in um2 of standard cells. top-p3 repeated top-p2. top-p6 is the clean build by ``make`` of
+commit 392bc58 in a fresh checkout; it gave the same netlist and figures as top-p5, whose working tree already held
+the output buffer and sample store fixes. The layout check of the top passed all 16 items on it.
+
+The worst path (+62.2 ps) lies inside the sample store, 27 logic levels, and the next runs from the op buffer's read pointer to ``op_ready`` (+70.8 ps). Every class of boundary path
 has room: spine into the tiles +216 ps, tiles to the collector +206 ps, into the SRAMs +105 ps, out of them +360 ps,
 ports +109 ps or more.
 

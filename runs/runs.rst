@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Times in ps at SS for setup and at FF for hold, with ideal clocks
+before the clock tree; area is standard-cell area in um2 after the stage reached. Overflow and DRC are given once
+the run reached global and detailed routing. The commit is the one whose files the run used; runs before a commit
+used the working tree that the commit then recorded, and say so.
+
+==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================
+run         level   stage      WNS      TNS       hold     overflow   DRC    area    commit and record
+==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================
+tile-syn    tile    synthesis  --       --        --       --         --     --      before 8a30e60, ``tile-entries.rst``
+tile-p1     tile    place      -23.7    -248.0    -1.4     --         --     2802.5  before fcfa2b9, ``tile-place.rst``
+tile-p2     tile    place      -35.2    -421.1    -1.5     --         --     2807.5  before fcfa2b9, ``tile-place.rst``
+tile-p3     tile    place      -19.6    -180.7    -1.5     --         --     2805.9  before fcfa2b9, ``tile-place.rst``
+tile-p4     tile    place      -37.0    -706.0    -1.4     --         --     2779.7  before fcfa2b9, ``tile-place.rst``
+tile-p5     tile    place      +13.7    0.0       -1.4     --         --     2788.0  before fcfa2b9, ``tile-place.rst``
+tile-p6     tile    place      +52.8    0.0       -1.5     --         --     3148.8  fcfa2b9, ``tile-place.rst``
+top-p1      top     place      -68.9    -4524.4   -11.8    --         --     3565.2  before 6d6e7a3, ``top-place.rst``
+top-p2      top     place      +78.6    0.0       -13.4    --         --     3567.6  before 6d6e7a3, ``top-place.rst``
+top-p4      top     place      +77.1    0.0       -14.2    --         --     3570.2  before 6d6e7a3, ``top-place.rst``
+top-p5      top     place      +62.2    0.0       -14.2    --         --     3487.1  before 6d6e7a3, ``top-place.rst``
+top-p6      top     place      +62.2    0.0       -14.2    --         --     3487.1  392bc58, ``top-place.rst``
+==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -105,8 +105,8 @@ Each tile has a circular store of 64 sample vectors. The ``n``-th vector accepte
 inside the current window, which starts at ``32 * (SWAPs issued since reset)`` and is 64 vectors long. A vector for tile
 ``t`` is accepted only while tile ``t`` holds fewer than 64 vectors of the window, and an op whose loads name a vector
 not yet accepted waits. SWAP moves the window on by 32, freeing its oldest 32 positions, once no earlier op still has
-loads to read from those positions. An op stream that keeps the rate places each SWAP at least two ops after the last
-op that loads from the positions it frees.
+loads to read from those positions. An op stream that keeps the rate places each SWAP with at least two ops between
+it and the last op that loads from the positions it frees.
 
 Coefficient store
 -----------------
@@ -158,12 +158,12 @@ bound of the specification is ``T + 14``.
 
 Rate. For filters of 8 or more taps, the op stream below returns one vector for every tile every ``T`` cycles with
 every multiplier busy (64 MACs per cycle), provided the sample port keeps up and ``res_ready`` is high. A SWAP costs
-no cycle when it is placed at least two ops after the last op that loads from the positions it frees.
+no cycle when at least two ops lie between it and the last op that loads from the positions it frees.
 
 When issue holds an op
 ----------------------
 
-Ops issue in order, one FIR every ``T`` cycles at most and one MOVE per cycle. An op issues in the cycle it leaves the
+Ops issue in order, at most one op per cycle and one FIR every ``T`` cycles. An op issues in the cycle it leaves the
 two-entry op buffer; without a hold that is the cycle after acceptance, and a FIR's first beat follows ``T + 10``
 cycles after its issue (a MOVE's 7). An accepted op waits in the buffer, and ``op_ready`` falls once both entries are
 full, in these cases only. Counts are in cycles from the issue of the earlier op.
@@ -317,6 +317,7 @@ FIR section. The driver of a tile must never make two results fall in the same c
 the table allows; the top's holds do both.
 ``res_valid`` is low in every other cycle, and ``res_data`` is then 0.
 
-The tile's reset is synchronous. A result due after the first reset cycle is dropped (``res_valid`` stays low), an op
+The tile's reset is synchronous and may last any number of cycles from one. A result due after the first reset cycle
+is dropped (``res_valid`` stays low), an op
 in progress is abandoned, and the register file and accumulators are undefined afterwards. The top holds a tile's
 reset for at least 13 cycles.

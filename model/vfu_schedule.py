@@ -253,9 +253,13 @@ def symbolic_check(ops, entries=ENTRIES, cbase=0):
     return True
 
 
-def _insert_swaps(ops, rule):
-    # SWAP k frees vectors below 32k. It goes after the last op that loads one of them and before the first
-    # that loads a vector beyond the window, behind an op that leaves issue time for it where there is one.
+def _half_of(vector):
+    return (vector % model.STORE) // (model.STORE // 2)
+
+
+def _insert_swaps(ops, entries):
+    # SWAP k frees vectors below 32k. It goes at least two ops after the last op that loads one of them and
+    # before the first that loads a vector beyond the window, at the first place where its hold costs no cycle.
     result = list(ops)
     half = model.STORE // 2
     limit = half
@@ -268,16 +272,21 @@ def _insert_swaps(ops, rule):
         first_new = min(new)
         if first_new <= last_old:
             raise RuntimeError(f"one window of {model.STORE} vectors cannot hold the loads around vector {limit}")
-        best = last_old
-        best_slack = None
-        for i in range(max(last_old, 0), first_new):
-            op = result[i]
-            if op.opcode not in (model.FIRU, model.FIRD):
+        cycles = issue(result, entries)
+        freed = _half_of(limit - half)
+        best = None
+        best_cost = None
+        for i in range(min(last_old + 2, first_new - 1), first_new):
+            if i < 0 or result[i].opcode == model.SWAP:
                 continue
-            slack = op.taps - 8 * len(op.vectors) - 1 - (10 if rule == "feeder" else 0)
-            if best_slack is None or slack > best_slack:
-                best, best_slack = i, slack
-            if slack >= 0:
+            ready = max((cycles[j] + 8 + 8 * len(result[j].vectors) for j in range(i + 1)
+                         if any(_half_of(v) == freed and limit - half <= v < limit for v in result[j].vectors)),
+                        default=0)
+            swap_cycle = max(cycles[i] + 1, ready)
+            cost = max(0, swap_cycle + 1 - cycles[i + 1]) if i + 1 < len(result) else 0
+            if best_cost is None or cost < best_cost:
+                best, best_cost = i, cost
+            if cost == 0:
                 break
         result.insert(best + 1, Op(model.encode_swap()))
         limit += half
@@ -297,7 +306,7 @@ def _chain_parts(taps, entries):
     raise RuntimeError(f"no chained stream without bubbles for T = {taps}")
 
 
-def stream(taps, outputs, entries=ENTRIES, cbase=0, shift=0, swaps=True, rule="beats"):
+def stream(taps, outputs, entries=ENTRIES, cbase=0, shift=0, swaps=True):
     """Ops of a filter of taps taps for outputs outputs, preload first; SWAP ops keep the store's window."""
     if taps <= 8 * (entries - 1):
         ops = _single(taps, outputs, entries, cbase, shift)
@@ -305,7 +314,7 @@ def stream(taps, outputs, entries=ENTRIES, cbase=0, shift=0, swaps=True, rule="b
         up, down = _chain_parts(taps, entries)
         ops = _chain(taps, outputs, entries, cbase, shift, up, down)
     if swaps:
-        ops = _insert_swaps(ops, rule)
+        ops = _insert_swaps(ops, entries)
     return ops
 
 
@@ -324,26 +333,32 @@ def _reads(fields, entries):
     return entries_read
 
 
-def issue(ops, entries=ENTRIES, rule="beats"):
+def issue(ops, entries=ENTRIES, swap_rule="halves"):
     """Issue cycle of every op under the holds of the top's issue, with samples and result credit to spare.
 
-    rule "beats": a SWAP waits until the load beats of earlier ops have left issue (8 per load after the
-    op's issue). rule "feeder": it waits until the feeder has read them (10 + 8 per load after issue).
+    swap_rule "halves": a SWAP waits 8 + 8 * lcount cycles after the last op that loads from the 32
+    positions it frees, as the specification's hold table states. "strict": it waits as long after every
+    earlier op with loads, the rule that the table replaced.
     """
     cycles = []
     previous = -1
     tile_free = 0
+    coefficients_free = 0
     collector = -10 ** 9
     load_ready = [0] * entries
     writeback_ready = [0] * entries
     spine_free = 0
-    loads_read = 0
+    half_ready = [0, 0]
+    any_ready = 0
+    swaps = 0
     for op in ops:
         fields = op.fields
         opcode = fields["opcode"]
         cycle = previous + 1
         if opcode == model.SWAP:
-            cycle = max(cycle, loads_read)
+            cycle = max(cycle, half_ready[swaps % 2] if swap_rule == "halves" else any_ready)
+        if opcode == model.LOADC:
+            cycle = max(cycle, coefficients_free)
         if opcode in (model.FIRU, model.FIRD, model.MOVE):
             cycle = max(cycle, tile_free)
             for entry in _reads(fields, entries):
@@ -352,28 +367,36 @@ def issue(ops, entries=ENTRIES, rule="beats"):
             if returns:
                 latency = 6 if opcode == model.MOVE else fields["taps"] + 9
                 cycle = max(cycle, collector + 8 - latency)
+        writeback = opcode in (model.FIRU, model.FIRD) and fields["drain"] and fields["wb"] < entries
+        if writeback:
+            cycle = max(cycle, load_ready[fields["wb"]])
         loads = fields["lcount"] if opcode in (model.FIRU, model.FIRD) else 0
+        step = 1 if opcode == model.FIRU else -1
         if loads:
             cycle = max(cycle, spine_free)
-            step = 1 if opcode == model.FIRU else -1
             for i in range(loads):
                 cycle = max(cycle, writeback_ready[(fields["lentry"] + step * i) % entries])
         cycles.append(cycle)
         previous = cycle
         if opcode in (model.FIRU, model.FIRD):
             tile_free = cycle + fields["taps"]
-            if fields["drain"]:
-                collector = cycle + fields["taps"] + 9
-                if fields["wb"] < entries:
-                    writeback_ready[fields["wb"]] = cycle + fields["taps"] + 6
+            coefficients_free = cycle + fields["taps"]
+            if writeback:
+                writeback_ready[fields["wb"]] = cycle + fields["taps"] + 6
             for i in range(loads):
                 load_ready[(fields["lentry"] + step * i) % entries] = cycle + 16 + 8 * i
             if loads:
                 spine_free = cycle + 8 * loads
-                loads_read = max(loads_read, cycle + 8 * loads + (10 if rule == "feeder" else 0))
+                any_ready = cycle + 8 + 8 * loads
+                for half in {_half_of(fields["lvec"] + step * i) for i in range(loads)}:
+                    half_ready[half] = cycle + 8 + 8 * loads
         elif opcode == model.MOVE:
             tile_free = cycle + 1
             collector = cycle + 6
+        elif opcode == model.SWAP:
+            swaps += 1
+        if opcode in (model.FIRU, model.FIRD) and fields["drain"]:
+            collector = cycle + fields["taps"] + 9
     return cycles
 
 
@@ -389,12 +412,12 @@ def _bubbles(ops, cycles, taps):
     return sum(max(0, gap - max(taps, 8)) for gap in gaps)
 
 
-def rate(taps, outputs=None, entries=ENTRIES, swaps=True, rule="beats"):
+def rate(taps, outputs=None, entries=ENTRIES, swaps=True, swap_rule="halves"):
     """Steady-state MACs per cycle of the unit: from the second output's result to the last one."""
     if outputs is None:
         outputs = 200
-    ops = stream(taps, outputs, entries, swaps=swaps, rule=rule)
-    cycles = issue(ops, entries, rule)
+    ops = stream(taps, outputs, entries, swaps=swaps)
+    cycles = issue(ops, entries, swap_rule)
     results = result_cycles(ops, cycles)
     first, last = results[1][0], results[-1][0]
     return 64 * taps * (len(results) - 2) / (last - first), ops, cycles
@@ -455,9 +478,9 @@ def main():
         if taps > 8 * (entries - 1):
             up, down = parts(taps, entries)
             line.append(f"pairs per op rising {up} falling {down}")
-        for swaps, rule in ((False, "beats"), (True, "beats"), (True, "feeder")):
-            value = rate(taps, entries=entries, swaps=swaps, rule=rule)[0]
-            label = "no SWAP" if not swaps else f"SWAP after {rule}"
+        for swaps, swap_rule in ((False, "halves"), (True, "halves"), (True, "strict")):
+            value = rate(taps, entries=entries, swaps=swaps, swap_rule=swap_rule)[0]
+            label = "no SWAP" if not swaps else f"SWAP hold {swap_rule}"
             line.append(f"{label}: {value:.3f}")
         print(", ".join(line))
 

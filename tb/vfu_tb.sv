@@ -10,6 +10,7 @@ module vfu_tb;
   localparam int OP_DEPTH = 8192;
   localparam int RESULT_OP_DEPTH = 4096;
   localparam int RING_LOG_DEPTH = 256;
+  localparam int RING_HISTORY_DEPTH = 64;
   localparam int FAR = 32'h3fff_ffff;
   localparam int WAIT_LIMIT = 60000;
   localparam int PROGRESS_LIMIT = 40000;
@@ -40,6 +41,7 @@ module vfu_tb;
   localparam logic [7:0] COMMAND_RING_RAW = 8'h13;
   localparam logic [7:0] COMMAND_WAIT_OP = 8'h14;
   localparam logic [7:0] COMMAND_WAIT_SAMPLES = 8'h15;
+  localparam logic [7:0] COMMAND_RING_BYTES = 8'h16;
 
   // op flags
   localparam int FLAG_RESULT = 0;
@@ -49,6 +51,8 @@ module vfu_tb;
   localparam int FLAG_FIGURE = 4;
   localparam int FLAG_WINDOW_START = 5;
   localparam int FLAG_WINDOW_END = 6;
+  localparam int FLAG_ANCHOR = 7;
+  localparam int FLAG_AFTER = 8;
 
   // res_ready modes
   localparam int READY_HIGH = 0;
@@ -233,6 +237,7 @@ module vfu_tb;
   logic [47:0] queue_op [OP_DEPTH];
   int queue_pace [OP_DEPTH];
   logic [15:0] queue_flags [OP_DEPTH];
+  int queue_after [OP_DEPTH];
   int queue_tail = 0;
   int queue_head = 0;
 
@@ -242,7 +247,12 @@ module vfu_tb;
   int result_taps [RESULT_OP_DEPTH];
   int result_first_edge [RESULT_OP_DEPTH];
   logic [47:0] result_op [RESULT_OP_DEPTH];
+  int result_due_edge [RESULT_OP_DEPTH];
+  int result_after [RESULT_OP_DEPTH];
   int result_ops_accepted = 0;
+
+  // acceptance of the last anchor op, from which a later op's first beat can be timed exactly
+  int anchor_edge = -FAR;
 
   // counters since core reset, for the snapshot
   int ops_counted = 0;
@@ -331,6 +341,8 @@ module vfu_tb;
           ops_counted++;
           if (queue_flags[queue_head][FLAG_ILLEGAL])
             error_ops_counted++;
+          if (queue_flags[queue_head][FLAG_ANCHOR])
+            anchor_edge = now;
           if (queue_flags[queue_head][FLAG_RESULT]) begin
             index = result_ops_accepted;
             result_accept_edge[index] = now;
@@ -338,6 +350,8 @@ module vfu_tb;
             result_taps[index] = is_fir(queue_op[queue_head]) ? taps_of(queue_op[queue_head]) : 0;
             result_op[index] = queue_op[queue_head];
             result_first_edge[index] = -1;
+            result_due_edge[index] = anchor_edge + queue_after[queue_head];
+            result_after[index] = queue_after[queue_head];
             result_ops_accepted++;
           end
           queue_head++;
@@ -469,6 +483,10 @@ module vfu_tb;
       if (result_flags[index][FLAG_EXACT] && latency != expected)
         report_error($sformatf("result op %0d (op %012h): first beat %0d cycles after acceptance, expected %0d",
                                index, result_op[index], latency, expected));
+      if (result_flags[index][FLAG_AFTER] && now != result_due_edge[index])
+        report_error($sformatf("result op %0d (op %012h): first beat %0d cycles after the anchor op, expected %0d",
+                               index, result_op[index], now - (result_due_edge[index] - result_after[index]),
+                               result_after[index]));
       if (result_flags[index][FLAG_BOUND] && is_fir(result_op[index]) && latency > taps + 14)
         report_error($sformatf("result op %0d (op %012h): first beat %0d cycles after acceptance, bound T + 14 = %0d",
                                index, result_op[index], latency, taps + 14));
@@ -612,6 +630,7 @@ module vfu_tb;
   logic [7:0] ring_log_data [RING_LOG_DEPTH];
   int ring_log_edge [RING_LOG_DEPTH];
   int ring_frames = 0;
+  logic [7:0] ring_history [RING_HISTORY_DEPTH];
   int ring_reset_fall = 0;
   bit ring_reset_low = 1'b1;
 
@@ -625,6 +644,7 @@ module vfu_tb;
     forever begin
       @(posedge ring_clk);
       now = ring_edge_number;
+      ring_history[now % RING_HISTORY_DEPTH] = ring_out;
       if (trace && (ring_in !== 8'h00 || ring_out !== 8'h00))
         $display("trace ring edge %0d: in %02h out %02h", now, ring_in, ring_out);
       if (ring_reset_low) begin
@@ -694,6 +714,28 @@ module vfu_tb;
                                ring_log_edge[first % RING_LOG_DEPTH] - sent - 1));
       if (ring_frames > first + 1)
         report_error("ring returned more than one frame");
+    end
+  endtask
+
+  // bytes on consecutive ring cycles, frames back to back; every byte that comes out is compared, and the two
+  // after the last must be idle
+  task automatic ring_bytes(input int count, input logic [111:0] sent, input logic [127:0] expected);
+    int first;
+    logic [7:0] seen;
+    @(posedge ring_clk);
+    first = ring_edge_number;
+    for (int k = 0; k < count; k++) begin
+      ring_in_next = sent[8 * k +: 8];
+      @(posedge ring_clk);
+    end
+    ring_in_next = 8'h00;
+    repeat (4)
+      @(posedge ring_clk);
+    for (int k = 0; k < count + 2; k++) begin
+      seen = ring_history[(first + 2 + k) % RING_HISTORY_DEPTH];
+      if (seen !== (k < count ? expected[8 * k +: 8] : 8'h00))
+        report_error($sformatf("ring byte %0d of %0d sent back to back: %02h came out, expected %02h", k, count, seen,
+                               k < count ? expected[8 * k +: 8] : 8'h00));
     end
   endtask
 
@@ -1009,6 +1051,7 @@ module vfu_tb;
           queue_op[queue_tail] = word[47:0];
           queue_pace[queue_tail] = int'(word[63:48]);
           queue_flags[queue_tail] = word[79:64];
+          queue_after[queue_tail] = int'(word[95:80]);
           queue_tail++;
         end
         COMMAND_WAIT_ACCEPTED:
@@ -1041,6 +1084,10 @@ module vfu_tb;
             report_error($sformatf("ring frame %02h %02h %02h came back as %02h %02h %02h (answered %0d), %s",
                                    word[7:0], word[15:8], word[23:16], header, address, value, ok,
                                    $sformatf("expected %02h %02h %02h", word[31:24], word[39:32], word[47:40])));
+        end
+        COMMAND_RING_BYTES: begin
+          pc++;
+          ring_bytes(int'(word[7:0]), word[119:8], program_words[pc]);
         end
         COMMAND_RING_POLL:
           ring_poll(word[15:8], word[31:24], word[39:32], int'(word[63:48]));

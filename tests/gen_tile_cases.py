@@ -468,6 +468,30 @@ def case_reset():
     case.load(cycle, 0, random_vector(case.random))
     case.load(cycle + 1, 1, random_vector(case.random))
     cycle = case.fir(cycle, model.FIRU, 8, 0, shift=9)
+
+    # a reset from each cycle between the last tap (T + 4) and the result (T + 7): the result is dropped,
+    # even when the reset lasts one cycle only, and the write-back with it
+    cycle += 8
+    for taps, wb in ((1, model.NO_WRITEBACK), (8, 5), (20, model.NO_WRITEBACK), (57, 11 % ENTRIES), (200, 2)):
+        for delay in (4, 5, 6):
+            for length in ((1, 2, 13) if taps == 8 else (1,)):
+                cycle = case.fill(cycle)
+                start = cycle
+                cycle = case.fir(cycle, case.random.choice((model.FIRU, model.FIRD)), taps,
+                                 case.random.randrange(ENTRIES), shift=10, wb=wb)
+                case.reset(start + taps + delay, length)
+                cycle = start + taps + delay + length
+
+    # the same for a MOVE, whose result is due in cycle 4
+    for delay in (1, 2, 3):
+        cycle = case.fill(cycle)
+        start = cycle
+        cycle = case.move(cycle, case.random.randrange(ENTRIES))
+        case.reset(start + delay, 1)
+        cycle = start + delay + 1
+    cycle = case.fill(cycle)
+    cycle = case.fir(cycle, model.FIRU, 16, 3, shift=9)
+    cycle = case.move(cycle, 7)
     return case
 
 

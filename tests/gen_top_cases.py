@@ -9,6 +9,7 @@ model/vfu_schedule.py and results from model/vfu_model.py.
 
 import argparse
 import copy
+import itertools
 import random
 import re
 import sys
@@ -29,6 +30,7 @@ COMMAND = {
     "wait_results": 0x06, "wait_cycles": 0x07, "core_reset": 0x08, "ring_reset": 0x09, "ring": 0x0A,
     "ring_poll": 0x0B, "snapshot": 0x0C, "ready_mode": 0x0D, "sample_mode": 0x0E, "check_stall": 0x0F,
     "check_quiet": 0x10, "rate": 0x11, "figures": 0x12, "ring_raw": 0x13, "wait_op": 0x14, "wait_samples": 0x15,
+    "ring_bytes": 0x16,
 }
 
 FLAG_RESULT = 1 << 0
@@ -38,6 +40,8 @@ FLAG_BOUND = 1 << 3
 FLAG_FIGURE = 1 << 4
 FLAG_WINDOW_START = 1 << 5
 FLAG_WINDOW_END = 1 << 6
+FLAG_ANCHOR = 1 << 7
+FLAG_AFTER = 1 << 8
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -198,7 +202,9 @@ class Run:
         text = label.encode()[:15]
         self.command("case", int.from_bytes(text.rjust(15, b"\0"), "big"))
 
-    def op(self, word, pace=0, exact=False, bound=False, figure=False, start=False, end=False):
+    def op(self, word, pace=0, exact=False, bound=False, figure=False, start=False, end=False, anchor=False,
+           after=None):
+        """after: the op's first result beat is due exactly this many cycles after the last anchor op's acceptance."""
         flags = 0
         if model.illegal(word, E):
             flags |= FLAG_ILLEGAL
@@ -209,8 +215,10 @@ class Run:
         flags |= FLAG_FIGURE if figure else 0
         flags |= FLAG_WINDOW_START if start else 0
         flags |= FLAG_WINDOW_END if end else 0
+        flags |= FLAG_ANCHOR if anchor else 0
+        flags |= FLAG_AFTER if after is not None else 0
         self.segment.ops.append(word)
-        self.command("op", word | (min(pace, NONE16) << 48) | (flags << 64))
+        self.command("op", word | (min(pace, NONE16) << 48) | (flags << 64) | ((after or 0) << 80))
         self.queued += 1
         return self.queued - 1
 
@@ -271,6 +279,13 @@ class Run:
     def ring_raw(self, header, address, data, back):
         self.command("ring_raw", header | (address << 8) | (data << 16) | (back[0] << 24) | (back[1] << 32)
                      | (back[2] << 40))
+
+    def ring_bytes(self, sent, expected):
+        """Bytes sent on consecutive ring cycles and the bytes that must come out, one cycle later each."""
+        if len(sent) > 14 or len(expected) != len(sent):
+            raise ValueError("a ring burst holds 1 to 14 bytes")
+        self.command("ring_bytes", len(sent) | (int.from_bytes(bytes(reversed(sent)), "big") << 8))
+        self.commands.append(("word", int.from_bytes(bytes(reversed(expected)), "big")))
 
     def ring_poll(self, address, value, mask, limit=40):
         self.command("ring_poll", (address << 8) | (value << 24) | (mask << 32) | (limit << 48))
@@ -368,6 +383,62 @@ class Run:
         return len(program), len(self.sample_words), len(self.result_words)
 
 
+class RingNode:
+    """The node's bytes out for bytes in, one per ring cycle, as the specification's ring section gives them.
+
+    Only registers whose value the bench knows can be read: ID, PARAM, CTRL without a snapshot pending, and
+    addresses without a register.
+    """
+
+    def __init__(self):
+        self.state = "idle"
+        self.write = False
+        self.address = 0
+        self.pause = 0
+        self.snap = False
+
+    def read(self, address):
+        if address == CTRL:
+            if self.snap:
+                raise ValueError("CTRL read while a snapshot may be pending")
+            return self.pause
+        if STATUS <= address <= ERRORS:
+            raise ValueError(f"ring register {address:02x} has no value known to the bench")
+        return {ID: 0x57, PARAM: E}.get(address, 0)
+
+    def step(self, byte):
+        state = self.state
+        if state == "idle":
+            if byte & 0x80 and not byte & 0x20 and not byte & 0x1F:
+                self.state = "target address"
+                self.write = bool(byte & 0x40)
+                return byte | 0x20
+            if byte & 0x80:
+                self.state = "pass address"
+                return byte - 1 if not byte & 0x20 else byte
+            return byte
+        if state == "pass address":
+            self.state = "pass data"
+            return byte
+        if state == "target address":
+            self.state = "target data"
+            self.address = byte
+            return byte
+        self.state = "idle"
+        if state == "pass data":
+            return byte
+        if not self.write:
+            return self.read(self.address)
+        if self.address == CTRL:
+            self.pause = byte & 0x01
+            self.snap = self.snap or bool(byte & 0x02)
+        return byte
+
+    def frames(self, *frames):
+        sent = [byte for frame in frames for byte in frame]
+        return sent, [self.step(byte) for byte in sent]
+
+
 # common steps
 
 def preload(run, first=0, pace=0):
@@ -379,7 +450,7 @@ def preload(run, first=0, pace=0):
 
 def schedule_paces(ops):
     """Acceptance spacing of a stream, one cycle ahead of the issue cycle that the schedule computes."""
-    cycles = schedule.issue(ops, E, rule="feeder")
+    cycles = schedule.issue(ops, E)
     return [0] + [cycles[index] - cycles[index - 1] for index in range(1, len(ops))]
 
 
@@ -389,7 +460,7 @@ def filter_stream(run, taps, outputs, shift, window=None, figure=False, first_pa
     window (first, last): outputs whose first beats bound the rate measurement. Every output is held to the
     latency bound, and with figure also counted for the latency figure.
     """
-    ops = schedule.stream(taps, outputs, E, cbase=0, shift=shift, swaps=swaps, rule="feeder")
+    ops = schedule.stream(taps, outputs, E, cbase=0, shift=shift, swaps=swaps)
     paces = schedule_paces(ops)
     paces[0] = first_pace
     indexes = []
@@ -453,14 +524,18 @@ def run_rate_short():
     run.case("coefficients")
     run.loadc(0, random_coefs(run.rng, 256))
 
-    # between the second and third SWAP the port is held back until it leads the ops by two vectors, so that
-    # it must then move one vector per cycle while the feeder reads one per cycle, with the store past its
-    # first 64 vectors
+    # after the first SWAP the port is held back until it leads the ops by two vectors, so that it must then
+    # move one vector per cycle while the feeder reads one per cycle; the measured window spans the later
+    # SWAPs, which cost no cycle
     outputs = 136
-    ops = schedule.stream(8, outputs, E, shift=16, rule="feeder")
+    ops = schedule.stream(8, outputs, E, shift=16)
     swaps = [index for index, op in enumerate(ops) if op.opcode == model.SWAP]
-    release = ops[swaps[1] + 2].output
-    last = ops[swaps[2] - 1].output
+    release = ops[swaps[0] + 2].output
+    last = outputs - 2
+    first_window = next(index for index, op in enumerate(ops) if op.output == release + 1)
+    last_window = next(index for index, op in enumerate(ops) if op.output == last)
+    if sum(first_window < index < last_window for index in swaps) < 2:
+        raise ValueError("the measured window at T = 8 spans fewer than two SWAPs")
     run.samples(limit_vector=release + E + 2)
     run.wait_samples(256 + 8 * 16)
     run.case("T 8 port rate")
@@ -625,9 +700,105 @@ def run_hazards():
     run.op(model.encode_move(6), 1)
     run.wait_results(SETTLE)
 
-    # the store holds vectors up to 63 at most: fill it
-    run.segment.vector_count = 64
+    exact_holds(run)
     return run
+
+
+def exact_holds(run):
+    """Each hold of the table timed exactly: the later op's first beat is due a fixed count of cycles after
+    the earlier op's acceptance, because the earlier op issues in the next cycle and the later one when the
+    count runs out. Every case starts with nothing in flight and every vector it names in the store."""
+    half = model.STORE // 2
+    run.wait_samples(256 + 8 * model.STORE)
+    run.case("exact holds")
+    preload(run, first=0)
+    run.wait_results(SETTLE)
+    contents = list(range(E))
+    pool = iter(itertools.cycle(range(model.STORE)))
+
+    def fresh_loads(direction, targets):
+        # a run of positions whose vectors differ from what the targets hold
+        step = 1 if direction == model.FIRU else -1
+        while True:
+            first = next(pool)
+            numbers = [(first + step * i) % model.STORE for i in range(len(targets))]
+            if all(number != contents[target] for number, target in zip(numbers, targets)):
+                for number, target in zip(numbers, targets):
+                    contents[target] = number
+                return first
+
+    def loading(direction, lentry, lcount, base, anchor=True):
+        step = 1 if direction == model.FIRU else -1
+        targets = [(lentry + step * i) % E for i in range(lcount)]
+        first = fresh_loads(direction, targets)
+        run.op(fir(direction, 1, base, drain=False, lcount=lcount, lentry=lentry, lvec=first), anchor=anchor)
+        return targets
+
+    # load in flight: load i lands 16 + 8i cycles after its op's issue; a pair, a MOVE or a write-back
+    # of that entry issues exactly then and sees the new vector in every tile
+    run.case("h load flight")
+    for target, i, reader, direction in ((8, 0, "fir", model.FIRU), (8, 1, "move", model.FIRU),
+                                         (8, 3, "fir", model.FIRD), (8, E - 2, "move", model.FIRU),
+                                         (8, 4, "wb", model.FIRU), (E - 1, 0, "move", model.FIRU),
+                                         (E - 1, 2, "fir", model.FIRU), (E - 1, E - 2, "fir", model.FIRD),
+                                         (0, 5, "wb", model.FIRD), (3, 1, "move", model.FIRD)):
+        step = 1 if direction == model.FIRU else -1
+        lentry = (target - step * i) % E
+        targets = loading(direction, lentry, i + 1, (target + 1) % E)
+        issue = 1 + 16 + 8 * i
+        if reader == "move":
+            run.op(model.encode_move(target), 1, after=issue + 7)
+        elif reader == "fir":
+            run.op(fir(direction, 8, target, shift=15, cbase=run.rng.randrange(256)), 1, after=issue + 18)
+        else:
+            base = next(b for b in range(E) if b not in targets and (b + 1) % E not in targets)
+            run.op(fir(model.FIRU, 8, base, shift=15, wb=target, cbase=run.rng.randrange(256)), 1,
+                   after=issue + 18)
+            contents[target] = -1
+            run.op(model.encode_move(target), 1)
+        run.wait_results(SETTLE)
+
+    # write-back: T + 6 cycles after the draining op's issue, for a read and for a load of the entry
+    run.case("h write-back")
+    for taps, target, reader in ((1, 8, "fir"), (8, E - 1, "fir"), (20, 8, "load"), (57, 0, "fir"),
+                                 (3, E - 1, "load"), (100, 5, "fir")):
+        base = (target + 2) % E
+        run.op(fir(model.FIRD, taps, base, shift=17, wb=target, cbase=run.rng.randrange(256)), exact=True,
+               anchor=True)
+        contents[target] = -1
+        issue = 1 + taps + 6
+        if reader == "fir":
+            run.op(fir(model.FIRU, 8, target, shift=15, cbase=run.rng.randrange(256)), 1, after=issue + 18)
+        else:
+            first = fresh_loads(model.FIRU, [target])
+            run.op(fir(model.FIRU, 8, (target + 3) % E, shift=15, lcount=1, lentry=target, lvec=first), 1,
+                   after=issue + 18)
+            run.op(model.encode_move(target), 1)
+        run.wait_results(SETTLE)
+
+    # load slot: the spine carries the earlier op's loads for 8 * lcount cycles
+    run.case("h load slot")
+    for count, lentry, base, entry, direction in ((1, 0, 4, 2, model.FIRU), (3, 5, 0, E - 1, model.FIRD),
+                                                  (E - 3, 0, E - 2, E - 3, model.FIRU)):
+        loading(model.FIRU, lentry, count, (lentry + count) % E)
+        first = fresh_loads(direction, [entry])
+        run.op(fir(direction, 8, base, shift=15, lcount=1, lentry=entry, lvec=first), 1, after=1 + 8 * count + 18)
+        run.wait_results(SETTLE)
+
+    # swap: 8 + 8 * lcount cycles after the last op that loads from the 32 positions it frees, and no wait
+    # for loads from the other 32; the MOVE behind it issues in the next cycle
+    run.case("h swap")
+    for swaps, (older, newer) in enumerate(((3, E - 1), (E - 1, 1))):
+        oldest = half * (swaps % 2)
+        for count, low, anchor in ((older, oldest, True), (newer, half - oldest, False)):
+            run.op(fir(model.FIRU, 1, 0, drain=False, lcount=count, lentry=1, lvec=low + 4), 1, anchor=anchor)
+        run.op(model.encode_swap(), 1)
+        run.op(model.encode_move(0), 1, after=1 + 8 + 8 * older + 1 + 7)
+        run.wait_results(SETTLE)
+        run.wait_samples(256 + 8 * (model.STORE + half * (swaps + 1)))
+
+    # the store ends with two SWAPs
+    run.segment.vector_count = model.STORE + half * 2
 
 
 def run_arithmetic():
@@ -789,6 +960,20 @@ def run_ring():
     run.ring_raw(0xE0, CTRL, 0x01, (0xE0, CTRL, 0x01))
     run.ring_read(CTRL, 0x00)
     run.wait_results()
+
+    # frames back to back, with bit 7 set in address and data bytes, which must not start a frame
+    run.case("ring frames")
+    node = RingNode()
+    run.ring_bytes(*node.frames((0x80, 0x80, 0x00), (0x80, 0xC0, 0xA5), (0xC0, 0x80, 0xFF), (0x80, 0xFF, 0xC0)))
+    run.ring_bytes(*node.frames((0x80, ID, 0x80), (0xC0, 0xC0, 0x80), (0x80, 0xA0, 0xE0), (0xC0, 0x9F, 0xC0)))
+    run.ring_bytes(*node.frames((0xC0, CTRL, 0x81), (0x80, CTRL, 0xC0), (0x81, 0xC0, 0x80), (0xA0, 0x80, 0xC0)))
+    run.ring_poll(STATUS, 0x01, 0x01)
+    run.ring_bytes(*node.frames((0x82, 0x80, 0xC0), (0x80, PARAM, 0xFF), (0xC0, CTRL, 0xFF), (0x80, 0xC0, 0x80)))
+    run.ring_poll(CTRL, 0x01, 0x03)
+    node.snap = False
+    run.ring_bytes(*node.frames((0xE1, 0xC0, 0x80), (0x80, CTRL, 0x80), (0xC0, CTRL, 0x80), (0x80, CTRL, 0xC0)))
+    run.ring_poll(STATUS, 0x00, 0x01)
+    run.ring_read(CTRL, 0x00)
     run.case("snapshot")
     run.snapshot(0x02)
     run.ring_read(CTRL, 0x00)
@@ -905,7 +1090,7 @@ def run_backpressure():
     run.wait_samples(256 + 8 * 16)
     run.case("R4 fill")
     taps = 8 * (E - 1) + 1
-    ops = schedule.stream(taps, 72, E, shift=19, rule="feeder")
+    ops = schedule.stream(taps, 72, E, shift=19)
     already = run.ops_in_segment()
     expected = stall_count([op.word for op in ops], already)
     run.ready(READY_FILL, stall=300, expected=expected)

@@ -462,9 +462,40 @@ def test_stream_with_swaps_runs_past_the_window():
     schedule.check(256, 40, E)
 
 
-@pytest.mark.xfail(strict=True, reason="the SWAP hold waits for every earlier load, and at T = 8 the spine never idles")
-def test_rate_at_8_taps_with_swap():
-    assert schedule.rate(8, 200, E, swaps=True, rule="beats")[0] == 64.0
+def swap_gaps(ops):
+    """Ops between each SWAP and the last op before it that loads from the 32 positions it frees."""
+    gaps = []
+    for index, op in enumerate(ops):
+        if op.opcode == model.SWAP:
+            low = 32 * len(gaps)
+            loaders = [i for i in range(index) if any(low <= v < low + 32 for v in ops[i].vectors)]
+            gaps.append(index - max(loaders) - 1)
+    return gaps
+
+
+@pytest.mark.parametrize("entries", [8, E])
+@pytest.mark.parametrize("taps", [8, 9, 16, 57, 89, 150, 256])
+def test_rate_with_swaps(taps, entries):
+    value, ops, cycles = schedule.rate(taps, 150, entries)
+    assert value == 64.0
+    gaps = swap_gaps(ops)
+    assert len(gaps) >= 2 and min(gaps) >= 2
+
+    # every op but the SWAPs issues in the cycle it would without them
+    plain = [op for op in ops if op.opcode != model.SWAP]
+    expected = schedule.issue(plain, entries)
+    assert [cycle for op, cycle in zip(ops, cycles) if op.opcode != model.SWAP] == expected
+
+
+def test_strict_swap_hold_loses_cycles():
+    # waiting for every earlier load, not only those from the freed positions, costs cycles at T = 8
+    assert schedule.rate(8, 200, E, swap_rule="strict")[0] < 64.0
+    assert schedule.rate(8, 200, E)[0] == 64.0
+
+
+def fir_op(taps, base, drain=True, lcount=0, lentry=0, lvec=0, wb=model.NO_WRITEBACK, direction=model.FIRU):
+    word = model.encode_fir(direction, taps, 0, base, True, drain, 0, lcount=lcount, lentry=lentry, lvec=lvec, wb=wb)
+    return schedule.Op(word, 0, [])
 
 
 def test_issue_model_holds_a_read_of_a_load_in_flight():
@@ -473,6 +504,41 @@ def test_issue_model_holds_a_read_of_a_load_in_flight():
     other = schedule.Op(model.encode_fir(model.FIRU, 8, 0, 6, True, True), 1, [])
     assert schedule.issue([loading, reading], E) == [0, 16]
     assert schedule.issue([loading, other], E) == [0, 8]
+
+    # load i of the earlier op: 16 + 8i, for a pair, a MOVE and a write-back
+    for i in (0, 3, E - 2):
+        loading = fir_op(1, 0, drain=False, lcount=i + 1, lentry=(8 - i) % E)
+        assert schedule.issue([loading, fir_op(8, 8)], E) == [0, 16 + 8 * i]
+        assert schedule.issue([loading, schedule.Op(model.encode_move(8))], E) == [0, 16 + 8 * i]
+        assert schedule.issue([loading, fir_op(8, 9 % E, wb=8)], E) == [0, 16 + 8 * i]
+
+
+def test_issue_model_holds_for_a_write_back_and_the_load_slot():
+    for taps in (1, 8, 20, 57):
+        writing = fir_op(taps, 0, wb=8)
+        assert schedule.issue([writing, fir_op(8, 8)], E) == [0, taps + 6]
+        assert schedule.issue([writing, fir_op(8, 2, lcount=1, lentry=8)], E) == [0, taps + 6]
+    for count in (1, 4, 9):
+        loading = fir_op(1, 0, drain=False, lcount=count, lentry=1)
+        assert schedule.issue([loading, fir_op(8, E - 1, lcount=1, lentry=E - 2)], E) == [0, 8 * count]
+
+
+def test_issue_model_swap_waits_for_the_freed_half_only():
+    swap = schedule.Op(model.encode_swap())
+    move = schedule.Op(model.encode_move(0))
+    for count in (1, 5, E - 1):
+        old = fir_op(1, 0, drain=False, lcount=count, lentry=1, lvec=20)
+        new = fir_op(1, 0, drain=False, lcount=count, lentry=1, lvec=40)
+        assert schedule.issue([old, swap, move], E) == [0, 8 + 8 * count, 9 + 8 * count]
+        assert schedule.issue([new, swap, move], E) == [0, 1, 2]
+        assert schedule.issue([new, swap, move], E, swap_rule="strict") == [0, 8 + 8 * count, 9 + 8 * count]
+
+    # after one SWAP the oldest positions are 32 to 63
+    first_swap = [fir_op(1, 0, drain=False, lcount=1, lentry=1, lvec=0), swap]
+    cycles = schedule.issue(first_swap + [fir_op(1, 0, drain=False, lcount=2, lentry=1, lvec=5), swap], E)
+    assert cycles[-1] == cycles[-2] + 1
+    cycles = schedule.issue(first_swap + [fir_op(1, 0, drain=False, lcount=2, lentry=1, lvec=40), swap], E)
+    assert cycles[-1] == cycles[-2] + 24
 
 
 def test_symbolic_check_refuses_a_wrong_stream():
@@ -498,3 +564,12 @@ def test_tile_cases_are_up_to_date(tmp_path):
     assert committed == sorted(path.name for path in tmp_path.glob("*.hex"))
     for name in committed:
         assert (tmp_path / name).read_text() == (ROOT / "tests" / "cases" / "tile" / name).read_text(), name
+
+
+def test_top_cases_are_up_to_date(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "tests" / "gen_top_cases.py"), "--output", str(tmp_path)], check=True,
+                   capture_output=True)
+    committed = sorted(path.name for path in (ROOT / "tests" / "cases" / "top").glob("*.hex"))
+    assert committed == sorted(path.name for path in tmp_path.glob("*.hex"))
+    for name in committed:
+        assert (tmp_path / name).read_text() == (ROOT / "tests" / "cases" / "top" / name).read_text(), name

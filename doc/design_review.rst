@@ -21,58 +21,61 @@ found later by reading the plan and requirements, follows as R10 to R13.
      - high
      - Resident vectors are reused. Chained filters alternate FIRU and FIRD outputs, so at most
        ``ceil((T + 7) / 8) - E + 1`` loads per tile per output remain (26, or 208 beats in 256 cycles, at T = 256).
-     - top bench ``workload`` and ``rate`` runs at T = 8, 56, 57, 64, 256; ``tests/test_model.py`` schedule checks
+     - top bench ``workload`` (T = 64), ``rate_short`` (T = 8, 56) and ``rate_long`` (T = 57, 89, 256), each at
+       64 MACs per cycle; ``tests/test_model.py`` rate checks for every T from 8 to 256
    * - R2
      - T = 256 needs 33 vectors per tile, but one input SRAM holds 32 and the feeder could read only one of them.
      - high
      - Both input SRAMs form one store of 64 vectors per tile, and the feeder reads either.
-     - top bench run at T = 256 whose windows span both SRAMs
+     - top bench ``rate_long`` at T = 256, whose windows span both SRAMs
    * - R3
      - Two FIRs with drain and T = 4, accepted 4 cycles apart, drive the OR collector in the same cycles; so do two
        MOVEs back to back, and a MOVE can overtake a drain.
      - high
      - Issue keeps the collector cycle of the last result op and holds the next until its first beat lands at least 8
        cycles later.
-     - top bench: back-to-back MOVEs, back-to-back FIRs of T = 1 to 7, MOVE right after a long FIR
+     - top bench ``hazards``: back-to-back MOVEs, back-to-back FIRs of T = 1 to 7, MOVE right after a long FIR
    * - R4
      - Credit reserved by a non-draining op of a chain is never returned, so issue stops for good after 64 outputs;
        counting drains only by parity sends every drain to one output SRAM.
      - medium
      - Credit and the output-SRAM choice count only ops that return results.
-     - top bench: chained filter with ``res_ready`` low until every buffer fills, then past 512 results
+     - top bench ``backpressure``: chained T = 89 filter with ``res_ready`` low until every buffer fills, then past
+       512 results
    * - R5
      - FIR A (drain, write-back to entry 5) followed by FIR B reading pair (4, 5): B reads entry 5 before the
        write-back lands. A MOVE of entry 5 or a load into it races the same way.
      - high
      - Issue holds an op that reads or loads the entry of a write-back in flight until it has landed.
-     - top bench: write-back followed at once by a FIR reading it, a MOVE of it and a load into it
+     - top bench ``hazards``: write-back followed at once by a FIR reading it, a MOVE of it and a load into it, at
+       the exact hold count
    * - R6
      - The kit's SRAM model ORs a write into the old word, so a refilled sample store or a second LOADC gives wrong
        sums.
      - high
      - The project has its own model of the macro (plain write, read data unknown on a cycle without a read), used by
        the testbench and by sign-off. Read data that must be held is registered.
-     - top bench: past 512 results with two SWAPs, two LOADCs to the same words
+     - top bench ``workload`` (800 beats, two SWAPs) and ``arithmetic`` (two LOADCs to the same words)
    * - R7
      - The core reset reaches tile 7 up to 9 cycles after the top; after a short reset in mid-traffic, tiles 1 to 7
        drive stale beats into the restarted collector and the credit count ends above 512.
      - medium
      - The core reset is held for 12 cycles after its synchroniser, and the ready outputs rise only when a done bit
        returns from the last spine stage.
-     - top bench: core reset alone in mid-traffic (one-cycle and long pulse), op and sample beat in the first cycle
-       after reset
+     - top bench ``reset_core``: core reset alone in mid-traffic (one-cycle and long pulse), op and sample beat in
+       the first cycle after reset
    * - R8
      - A register-file region a third of the tile wide is 33% of the tile area, over the 30% bound.
      - medium
      - The region is about 26 um wide (about 22% of the area) and abuts the multipliers.
-     - ``scripts/check_layout.py`` on the placed tile (bounding box and share)
+     - ``scripts/check_layout.py`` in CI on the tile after global placement (bounding box 25.2% of the tile)
    * - R9
      - Three rotated SRAMs (252 um) exceed the 180 um die width, and a 30 um east strip leaves 13 um for 534 pins.
      - medium
      - North SRAMs unrotated with pins facing west, each behind its own pin channel of at least 10 um; east strip of
        about 40 um; result pins on M6 over the output SRAMs.
-     - top floorplan run with the layout check's macro, keep-out and pin-side items, and the congestion map in the run
-       record
+     - ``scripts/check_top_floorplan.py`` in CI on the top after global placement (macros, pin channels, keep-outs,
+       pin sides); the routed top's congestion map is still to be recorded
    * - R10
      - Input buffers filled by halves: at T = 8 the feeder reads one half for 256 cycles while the port can refill only
        the other, and once both want the same single-port SRAM every cycle the rate halves to 32 MACs per cycle.
@@ -80,7 +83,7 @@ found later by reading the plan and requirements, follows as R10 to R13.
      - Successive vectors of a tile alternate between the two SRAMs (SRAM ``(n + t) mod 2``), port writes wait in a
        four-entry buffer that drains into the SRAM the feeder does not use, and SWAP frees the oldest 32 vectors by
        count.
-     - top bench run at T = 8 with port and feeder each moving one vector per cycle past 64 vectors per tile
+     - top bench ``rate_short``: T = 8 with port and feeder each moving one vector per cycle across two SWAPs
    * - R11
      - After reset, op A loads vectors 0 and 1 and op B (T = 8) reads them at once; no hold covered loads in flight, so
        B returned old register contents, and a MOVE during a load returned new data from northern tiles and old from
@@ -88,17 +91,18 @@ found later by reading the plan and requirements, follows as R10 to R13.
      - high
      - Issue gives each load target a countdown of ``16 + 8i`` cycles and holds an op that reads such an entry until
        the load has landed in every tile.
-     - top bench: FIR reading entries loaded by the op just before it, MOVE during a load
+     - top bench ``hazards``: ops reading the target of load ``i`` issue exactly ``16 + 8i`` cycles after the loading
+       op, with the new data in every tile; MOVE during a load
    * - R12
      - Samples and coefficients share one in-order port. A coefficient word sent ahead of a vector that an earlier FIR
        needs, or a sample needing space from a SWAP behind a LOADC, hangs the unit until reset.
      - medium
      - The interface specification states the producer's order around LOADC and SWAP; no hardware change.
-     - top bench run at both boundaries of the ordering rule
+     - top bench ``sample_order`` at both boundaries of the ordering rule
    * - R13
      - A downward op with T = 16 paired window 8 with coefficient 15, and reversing the offsets broke T = 60, whose
        highest pair has only four taps.
      - high
      - Offsets always ascend. FIRD's first pair runs ``T - 8(K - 1)`` offsets, and its coefficient address is
        ``cbase + 8(K - 1 - k) + o``, so FIRD equals FIRU with base ``base - K + 1``.
-     - tile and top bench FIRD runs at T = 16 and 60; ``tests/test_model.py``
+     - tile bench ``fird``, top bench ``arithmetic`` (FIRD at T = 16 and 60 against FIRU); ``tests/test_model.py``

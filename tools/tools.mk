@@ -35,3 +35,11 @@ endef
 define simulate_bench
 $(SIM) sim -f $(1) --top $(2) $(3) > $(4) 2>&1
 endef
+
+# simulation of a file list on at most THREADS threads: $(call simulate_threads,FILELIST,TOP,LOG)
+define simulate_threads
+$(SIM) sim -f $(1) --top $(2) --threads $(THREADS) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
+
+# static timing outside the flow, in OpenSTA: $(STA) SCRIPT
+STA := sta -no_init -no_splash -exit

@@ -2,7 +2,7 @@ LEVEL ?= vfu_tile
 BUILD := build/$(LEVEL)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON := designs/$(LEVEL).json
-ABSTRACT_FROM ?= place
+ABSTRACT_FROM ?= final
 
 include tools/tools.mk
 
@@ -133,7 +133,7 @@ check-top-layout:
 # the sign-off command's function checks of both levels, each into a folder of its own
 signoff-function:
 	signoff run signoff/vfu_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/vfu_tile_function
-	signoff run signoff/vfu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/vfu_function
+	signoff run signoff/vfu.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/vfu_function
 
 # constraints and taps of every level before routing: the tile on its placed DEF, the top on its netlist
 early:
@@ -142,7 +142,13 @@ early:
 	$(MAKE) LEVEL=vfu synth
 	signoff run signoff/vfu.toml --early build/vfu/synth.v -j $(SIGNOFF_JOBS) --out build/ci/vfu_early
 
-ci: model-test signoff-function ci-flow eqcheck-tile early
+# the top through global placement on the tile's abstract, with the same checks and its own layout check
+ci-top-flow:
+	$(MAKE) LEVEL=vfu gplace
+	LEVEL=vfu BUILD=build/vfu STAGE=gplace $(call place_and_route,flow/common/ci_checks.tcl,build/vfu/logs/ci_checks.log)
+	$(MAKE) LEVEL=vfu check-top-layout CHECK_STAGE=gplace
+
+ci: model-test signoff-function ci-flow eqcheck-tile early ci-top-flow
 
 # layout picture of a saved stage, drawn by OpenROAD without a display
 picture:

@@ -24,15 +24,17 @@ set channel [open $view_sdc w]
 puts -nonewline $channel $constraints
 close $channel
 
+# parasitics come first, so that the port budgets count from the extracted mean clock arrival
 set ::clock_tree_built [expr {$source ni {floorplan pdn scan gplace place}}]
-read_sdc $view_sdc
 source $platform/setRC.tcl
+if {[design_is_routed]} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+read_sdc $view_sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {[design_is_routed]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
+if {![design_is_routed]} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$view -cell_name $level $build/abstract/${level}_$view.lib

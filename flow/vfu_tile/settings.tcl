@@ -27,3 +27,21 @@ set regfile_region_width 26.0
 
 # placement
 set place_density 0.65
+
+# clock tree
+# clock wires are estimated as M5, which they mostly use, rather than the platform's average of all layers
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_cluster_size 24
+set clock_cluster_diameter 12
+
+# timing repair, in ps
+# hold keeps 10 ps inside the tile, since flat timing at the top reads 4 to 6 ps less than the tile alone
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -118,6 +118,7 @@ clean-level:
 # test, bench, signoff and ci
 include tests/bench.mk
 include tests/bench_top.mk
+include scripts/checks.mk
 
 .PHONY: test check-top-layout signoff-function early ci signoff
 
@@ -154,3 +155,11 @@ ci: model-test signoff-function ci-flow eqcheck-tile early ci-top-flow
 picture:
 	QT_QPA_PLATFORM=offscreen STAGE=$(or $(STAGE),place) openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+
+# every level to GDS from a clean checkout, the sign-off command on each (tile first), then the own checks
+signoff:
+	$(MAKE) LEVEL=vfu_tile final abstract
+	$(MAKE) LEVEL=vfu final
+	signoff run signoff/vfu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/vfu_tile
+	signoff run signoff/vfu.toml -j $(SIGNOFF_JOBS) --out build/signoff/vfu
+	$(MAKE) own-checks

@@ -1,0 +1,88 @@
+# the project's own checks of the targets that sign-off does not measure; they read the levels' databases and logs
+# and write only under build/checks
+
+ifndef simulate_threads
+include tools/tools.mk
+endif
+
+CHECKS_DIR := build/checks
+TILE_SIGNOFF ?= build/signoff/vfu_tile
+TOP_SIGNOFF ?= build/signoff/vfu
+CHECKS_ICG_MODEL ?= tb/models/ICGx1_ASAP7_75t_L.v
+FLAT_JOBS ?= $(THREADS)
+checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# the latest of the given stages that exists, else the first, so that a missing database is named
+latest = $(or $(firstword $(wildcard $(1))),$(firstword $(1)))
+TILE_NETLIST = $(call latest,build/vfu_tile/final.v build/vfu_tile/place.v build/vfu_tile/gplace.v)
+TOP_NETLIST = $(call latest,build/vfu/final.v build/vfu/place.v)
+TILE_STAGE = $(basename $(notdir $(call latest,build/vfu_tile/final.def build/vfu_tile/place.def)))
+TOP_STAGE = $(basename $(notdir $(call latest,build/vfu/final.def build/vfu/place.def)))
+
+OWN_CHECKS := scan-shift-tile scan-shift-top four-state-tile four-state-top floorplan-targets bench-figures \
+  flat-timing-tile flat-timing-top clock-skew
+
+.PHONY: own-checks scan-shift four-state flat-timing $(OWN_CHECKS)
+
+# every check runs, whatever an earlier one gave
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(checks_make) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
+
+# scan shift through every chain of the stitched netlists, scan_en high and the clocks at 100 MHz
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	python3 scripts/scan_shift.py prepare --level vfu_tile --out $(CHECKS_DIR)/scan_vfu_tile --top vfu_tile \
+	  --netlist $(TILE_NETLIST) --report build/vfu_tile/reports/scan_chains.txt --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/scan_vfu_tile/sources.f,scan_shift_tb,$(CHECKS_DIR)/scan_vfu_tile/simulation.log)
+	python3 scripts/scan_shift.py judge --level vfu_tile --out $(CHECKS_DIR)/scan_vfu_tile --log $(CHECKS_DIR)/scan_vfu_tile/simulation.log
+
+scan-shift-top:
+	python3 scripts/scan_shift.py prepare --level vfu --out $(CHECKS_DIR)/scan_vfu --top vfu \
+	  --netlist $(TILE_NETLIST) --netlist $(TOP_NETLIST) --report build/vfu/reports/scan_chains.txt \
+	  --block vfu_tile=build/vfu_tile/reports/scan_chains.txt --model models/fakeram_256x128.v --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/scan_vfu/sources.f,scan_shift_tb,$(CHECKS_DIR)/scan_vfu/simulation.log)
+	python3 scripts/scan_shift.py judge --level vfu --out $(CHECKS_DIR)/scan_vfu --log $(CHECKS_DIR)/scan_vfu/simulation.log
+
+# four-state simulation of each level's RTL: no control output unknown once reset has acted
+four-state: four-state-tile four-state-top
+
+four-state-tile four-state-top: four-state-%:
+	python3 scripts/four_state.py prepare --level $(level_$*) --out $(CHECKS_DIR)/four_state_$(level_$*) \
+	  --design designs/$(level_$*).json --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/four_state_$(level_$*)/sources.f,four_state_tb,$(CHECKS_DIR)/four_state_$(level_$*)/simulation.log)
+	python3 scripts/four_state.py judge --level $(level_$*) --out $(CHECKS_DIR)/four_state_$(level_$*) \
+	  --log $(CHECKS_DIR)/four_state_$(level_$*)/simulation.log
+
+level_tile := vfu_tile
+level_top := vfu
+
+# utilisation, outline, channels, register file (the layout scripts), then SLVT share and gated share
+floorplan-targets:
+	@status=0; \
+	$(checks_make) check-layout CHECK_STAGE=$(TILE_STAGE) || status=1; \
+	$(checks_make) check-top-layout CHECK_STAGE=$(TOP_STAGE) || status=1; \
+	python3 scripts/check_cells.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST) --settings flow/vfu_tile/settings.tcl || status=1; \
+	exit $$status
+
+# latency and rate from the workload runs of both testbenches
+bench-figures:
+	python3 scripts/check_figures.py --figures vfu=build/bench_top/workload.log --figures vfu_tile=build/bench_tile/workload.log
+
+# setup and hold with every level's netlist and parasitics from its sign-off run, at SS and FF in both modes
+flat-timing: flat-timing-tile flat-timing-top
+
+flat-timing-tile flat-timing-top: flat-timing-%:
+	python3 scripts/flat_timing.py --level $(level_$*) --tile-out $(TILE_SIGNOFF) --top-out $(TOP_SIGNOFF) \
+	  --timer "$(STA)" --out $(CHECKS_DIR)/flat_$(level_$*) --jobs $(FLAT_JOBS)
+
+# clock latency at the routed top's registers, sram clock pins and tile clock pins
+clock-skew:
+	python3 scripts/clock_skew.py --top-out $(TOP_SIGNOFF) --tile-report $(TILE_SIGNOFF)/report.json \
+	  --tile-views build/vfu_tile/abstract --timer "$(STA)" --out $(CHECKS_DIR)/clock_skew

@@ -149,7 +149,8 @@ keeps its beat and valid stable until it is taken. ``op_ready`` and ``smp_ready`
 ``res_ready`` reaches flip-flops only.
 
 Results. Each op that returns results (FIR with ``drain``, or MOVE) gives eight beats, ``res_tag`` 0 to 7 in order,
-and ops return in the order they were accepted. Illegal ops, LOADC, SWAP and FIR ops without ``drain`` return nothing.
+and ops return in the order they were accepted. From reset until the first beat is offered, ``res_tag`` and
+``res_data`` read 0; afterwards they hold the last beat while ``res_valid`` is low. Illegal ops, LOADC, SWAP and FIR ops without ``drain`` return nothing.
 Up to 512 beats are buffered; when ``res_ready`` stays low the buffer fills and then the op port stops.
 
 Latency. With no hold in force, the first beat of a FIR with ``drain`` is offered ``T + 11`` cycles after the op is

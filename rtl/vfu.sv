@@ -690,7 +690,8 @@ module vfu
 
   // result port
   vfu_skid_buffer #(
-    .WIDTH (TAG_BITS + VECTOR_WIDTH)
+    .WIDTH      (TAG_BITS + VECTOR_WIDTH),
+    .CLEAR_DATA (1'b1)
   ) u_result_buffer (
     .clk        (clk),
     .rst_n      (core_rst_n),

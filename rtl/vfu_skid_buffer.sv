@@ -1,5 +1,6 @@
 module vfu_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit CLEAR_DATA = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,6 +25,8 @@ module vfu_skid_buffer #(
   logic             skid_fill;
   logic             skid_valid_next;
   logic             head_clock;
+  logic             head_enable;
+  logic             head_clear;
   logic             skid_clock;
 
   // in_ready is a register, so the source sees no logic of this side
@@ -48,15 +51,21 @@ module vfu_skid_buffer #(
   end
 
   // data registers
+  // a port whose data must read 0 after reset opens its gate for the reset
+  assign head_clear = CLEAR_DATA & ~rst_n;
+  assign head_enable = head_fill | head_clear;
+
   vfu_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_fill),
+    .enable      (head_enable),
     .test_enable (scan_en),
     .gated_clock (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    if (head_open) begin
+    if (head_clear) begin
+      out_data <= '0;
+    end else if (head_open) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
   end

@@ -16,6 +16,9 @@ tile-p3     tile    place      -19.6    -180.7    -1.5     --         --     280
 tile-p4     tile    place      -37.0    -706.0    -1.4     --         --     2779.7  before fcfa2b9, ``tile-place.rst``
 tile-p5     tile    place      +13.7    0.0       -1.4     --         --     2788.0  before fcfa2b9, ``tile-place.rst``
 tile-p6     tile    place      +52.8    0.0       -1.5     --         --     3148.8  fcfa2b9, ``tile-place.rst``
+tile-r1     tile    GDS        +48.1    0.0       +8.0     0          0      3425.4  before 83eb5a9, ``tile-route.rst``
+tile-r2     tile    GDS        +48.1    0.0       +8.0     0          0      3425.4  83eb5a9, ``tile-route.rst``
+tile-r3     tile    sign-off   +48.1    0.0       +8.0     0          0      3425.4  83eb5a9, SIGNOFF PASS, recorded
 top-p1      top     place      -68.9    -4524.4   -11.8    --         --     3565.2  before 6d6e7a3, ``top-place.rst``
 top-p2      top     place      +78.6    0.0       -13.4    --         --     3567.6  before 6d6e7a3, ``top-place.rst``
 top-p4      top     place      +77.1    0.0       -14.2    --         --     3570.2  before 6d6e7a3, ``top-place.rst``

@@ -584,6 +584,66 @@ module vfu_tb;
     end
   end
 
+  // res_tag and res_data read 0 from the edge at which a core reset acts until the next beat is offered, and
+  // hold the last beat offered while res_valid is low; the reset acts at the fourth edge that samples rst_n low,
+  // so the bench sees it from reset_fall + 4
+  initial begin : result_hold_monitor
+    int now;
+    int generation;
+    int cleared_edge;
+    bit cleared;
+    bit shown;
+    bit shown_at_reset;
+    bit reported;
+    logic [2:0] shown_tag;
+    logic [127:0] shown_data;
+    string origin;
+    generation = 0;
+    cleared_edge = 0;
+    cleared = 1'b0;
+    shown = 1'b0;
+    shown_at_reset = 1'b0;
+    reported = 1'b0;
+    forever begin
+      @(posedge clk);
+      now = edge_number;
+
+      if (generation != reset_generation && now >= reset_fall + 4) begin
+        generation = reset_generation;
+        cleared_edge = now;
+        cleared = 1'b1;
+        shown_at_reset = shown;
+        shown = 1'b0;
+        reported = 1'b0;
+      end
+
+      if (res_valid === 1'b1) begin
+        if (cleared) begin
+          origin = shown_at_reset ? "after a beat" : "with no beat before";
+          $display("note [%s] edge %0d: result port read 0 for %0d cycles from the reset (%s) to the first beat",
+                   case_name, now, now - cleared_edge, origin);
+        end
+        cleared = 1'b0;
+        shown = 1'b1;
+        reported = 1'b0;
+        shown_tag = res_tag;
+        shown_data = res_data;
+      end else if (cleared) begin
+        if (!reported && (res_tag !== 3'd0 || res_data !== 128'd0)) begin
+          report_error($sformatf("res_tag %0d res_data %032h while res_valid is low, %0d cycles after the reset %s",
+                                 res_tag, res_data, now - cleared_edge, "and before any beat, expected 0"));
+          reported = 1'b1;
+        end
+      end else if (shown) begin
+        if (!reported && (res_tag !== shown_tag || res_data !== shown_data)) begin
+          report_error($sformatf("res_tag %0d res_data %032h while res_valid is low, expected the last beat, %s",
+                                 res_tag, res_data, $sformatf("tag %0d data %032h", shown_tag, shown_data)));
+          reported = 1'b1;
+        end
+      end
+    end
+  end
+
   // both ready outputs must rise within 24 cycles after rst_n rises
   initial begin : reset_release_monitor
     int now;

@@ -233,6 +233,14 @@ module vfu_tb;
     return edge_index >= reset_fall + 4 && edge_index <= reset_rise + 12;
   endfunction
 
+  // the power-on reset falls before edge 0 and acts at edge 3, so the bench sees its effect from edge 4; until
+  // then the outputs hold whatever the design started with, and no check reads them
+  localparam int POWER_ON_EDGES = 4;
+
+  function automatic bit powering_up(input int edge_index);
+    return edge_index < POWER_ON_EDGES;
+  endfunction
+
   // op queue
   logic [47:0] queue_op [OP_DEPTH];
   int queue_pace [OP_DEPTH];
@@ -537,7 +545,10 @@ module vfu_tb;
         unexpected_reported = 1'b0;
       end
 
-      if (now >= 4 && $isunknown({op_ready, smp_ready, res_valid}))
+      if (powering_up(now))
+        continue;
+
+      if ($isunknown({op_ready, smp_ready, res_valid}))
         report_error($sformatf("unknown value on a control output: op_ready %b smp_ready %b res_valid %b",
                                op_ready, smp_ready, res_valid));
 
@@ -616,6 +627,9 @@ module vfu_tb;
         shown = 1'b0;
         reported = 1'b0;
       end
+
+      if (powering_up(now))
+        continue;
 
       if (res_valid === 1'b1) begin
         if (cleared) begin

@@ -39,7 +39,7 @@ inputs_gplace = $(BUILD)/scan.odb flow/$(LEVEL)/gplace.tcl $(stage_common)
 inputs_place = $(BUILD)/gplace.odb flow/$(LEVEL)/place.tcl $(stage_common)
 inputs_cts = $(BUILD)/place.odb flow/$(LEVEL)/cts.tcl $(stage_common)
 inputs_route = $(BUILD)/cts.odb flow/$(LEVEL)/route.tcl $(stage_common)
-inputs_final = $(BUILD)/route.odb flow/$(LEVEL)/final.tcl $(wildcard flow/$(LEVEL)/*.py) $(stage_common)
+inputs_final = $(BUILD)/route.odb flow/$(LEVEL)/final.tcl $(wildcard flow/$(LEVEL)/*.py) $(stage_common) $(needs_final_$(LEVEL))
 inputs_abstract = $(BUILD)/$(ABSTRACT_FROM).odb flow/$(LEVEL)/abstract.tcl $(stage_common)
 settings_synth = BLACKBOXES=$(BLACKBOXES)
 settings_abstract = ABSTRACT_FROM=$(ABSTRACT_FROM)
@@ -47,6 +47,8 @@ settings_abstract = ABSTRACT_FROM=$(ABSTRACT_FROM)
 # the top places the tile by its abstract
 tile_views := build/vfu_tile/abstract/vfu_tile.lef $(foreach corner,$(CORNERS),build/vfu_tile/abstract/vfu_tile_$(corner).lib)
 needs_floorplan_vfu := $(tile_views)
+# the top's GDS merges the tile's
+needs_final_vfu := build/vfu_tile/final.gds
 
 stamps := $(foreach stage,synth $(STAGES) abstract,$(BUILD)/stamps/$(stage).sha)
 $(stamps): $(BUILD)/stamps/%.sha: $$(inputs_%) FORCE
@@ -78,10 +80,10 @@ $(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract.sha
 	VIEW=$* $(call place_and_route,flow/$(LEVEL)/abstract.tcl,$(BUILD)/logs/abstract_$*.log)
 
 ifneq ($(LEVEL),vfu_tile)
-$(tile_views): tile-abstract ;
+$(tile_views) build/vfu_tile/final.gds: tile-abstract ;
 .PHONY: tile-abstract
 tile-abstract:
-	$(MAKE) LEVEL=vfu_tile DESIGN_JSON=designs/vfu_tile.json abstract
+	$(MAKE) LEVEL=vfu_tile DESIGN_JSON=designs/vfu_tile.json final abstract
 endif
 
 # layout checks on the tile's placed database

@@ -50,9 +50,12 @@ set core_east [microns [$core xMax]]
 set core_north [microns [$core yMax]]
 
 # tile column: tile 0 at the north end, tile 7 on the core's south edge, sized from the tile's own outline
+# the pitch keeps every tile on the rows and its pins on the pin layer's tracks, or the router finds no way in
 set tile_count [llength [instances_of $tile_master]]
-set channel [snap $tile_channel $row_height 0 ceil]
-set tile_pitch [expr {[snap $tile_height $row_height 0 ceil] + $channel}]
+set macro_grid [common_grid $row_height [lindex [track_grid $pin_layer y] 1]]
+set tile_pitch [snap [expr {$tile_height + $tile_channel}] $macro_grid 0 ceil]
+set channel [expr {$tile_pitch - $tile_height}]
+set column_south [on_track_y $tile $pin_layer R0 $core_south $row_height $core_south ceil]
 set tile_west [snap [expr {$core_west + $west_strip}] $site_width $core_west ceil]
 set column_east [expr {$tile_west + $tile_width}]
 if {$channel > $tile_channel_max} {
@@ -63,11 +66,11 @@ for {set index 0} {$index < $tile_count} {incr index} {
   if {$inst eq "NULL"} {
     error "floorplan: no tile instance $tile_prefix$index"
   }
-  set y [expr {$core_south + ($tile_count - 1 - $index) * $tile_pitch}]
+  set y [expr {$column_south + ($tile_count - 1 - $index) * $tile_pitch}]
   place_macro_at $inst $tile_west $y R0
   set_halo $inst $tile_halo
 }
-set column_north [expr {$core_south + ($tile_count - 1) * $tile_pitch + $tile_height}]
+set column_north [expr {$column_south + ($tile_count - 1) * $tile_pitch + $tile_height}]
 set column_middle [expr {($core_south + $column_north) / 2}]
 
 # north srams in a row in the east half, unrotated with pins west, the input buffers east of the coefficient sram,
@@ -84,7 +87,8 @@ set north_channel [snap $north_channel $site_width 0 floor]
 if {$north_channel < $sram_channel_min} {
   error "floorplan: the east half leaves pin channels of [format %.2f $north_channel] um between the north srams"
 }
-set sram_south [snap [expr {($column_north + $core_north - $sram_height) / 2}] $row_height $core_south floor]
+set sram_south [on_track_y $sram $pin_layer R0 [expr {($column_north + $core_north - $sram_height) / 2}] $row_height \
+  $core_south floor]
 if {$sram_south - $column_north < $channel || $core_north - $sram_south - $sram_height < $channel} {
   error "floorplan: the north region leaves no channel above or below the north srams"
 }
@@ -104,8 +108,9 @@ if {$east_sram_west - $column_east < $sram_channel_min} {
   error "floorplan: the east strip leaves the output srams no pin channel"
 }
 lassign $east_srams upper lower
-set upper_south [snap [expr {$column_middle + $channel / 2}] $row_height $core_south ceil]
-set lower_south [snap [expr {$column_middle - $channel / 2 - $sram_height}] $row_height $core_south floor]
+set upper_south [on_track_y $sram $pin_layer R0 [expr {$column_middle + $channel / 2}] $row_height $core_south ceil]
+set lower_south [on_track_y $sram $pin_layer MX [expr {$column_middle - $channel / 2 - $sram_height}] $row_height \
+  $core_south floor]
 set inst [find_macro $sram_master $upper]
 place_macro_at $inst $east_sram_west $upper_south R0
 set_halo $inst $sram_halo

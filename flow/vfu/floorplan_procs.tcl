@@ -141,3 +141,49 @@ proc sram_pin_channels {master_name width} {
   }
   return $boxes
 }
+
+# the smallest pitch that is a multiple of both, in um
+proc common_grid {first second} {
+  set a [dbu $first]
+  set b [dbu $second]
+  set x $a
+  set y $b
+  while {$y} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  return [microns [expr {$a / $x * $b}]]
+}
+
+# the y nearest to y on the rows, in the direction given, at which the macro's pins on the layer lie on its tracks
+proc on_track_y {master layer_name orientation y row_height origin direction} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set offset ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$offset eq "" && [$box getTechLayer] eq $layer} {
+          set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  if {$offset eq ""} {
+    error "floorplan: [$master getName] has no signal pin on $layer_name"
+  }
+  if {$orientation eq "MX"} {
+    set offset [expr {[$master getHeight] - $offset}]
+  }
+  lassign [track_grid $layer_name y] track_origin step
+  set start [snap $y $row_height $origin $direction]
+  set sign [expr {$direction eq "ceil" ? 1 : -1}]
+  for {set steps 0} {$steps * $row_height <= [common_grid $row_height $step]} {incr steps} {
+    set candidate [expr {$start + $sign * $steps * $row_height}]
+    if {([dbu $candidate] + $offset - [dbu $track_origin]) % [dbu $step] == 0} {
+      return $candidate
+    }
+  }
+  error "floorplan: no row puts the pins of [$master getName] on the $layer_name tracks"
+}

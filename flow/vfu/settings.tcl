@@ -6,7 +6,8 @@ set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# tile column in the south and middle
+# tile column in the south and middle; the channel grows from tile_channel until the pitch suits both the rows and
+# the M4 tracks of the tile pins (11.34 um)
 set tile_master vfu_tile
 set tile_prefix u_tile_
 set west_strip 20.0
@@ -46,3 +47,27 @@ set sync_first_stages {*_sync.first_stage*}
 # placement
 set place_density 0.60
 set sram_channel_density 0.5
+
+# clock tree
+# clock wires are estimated as M5, which they mostly use, rather than the platform's average of all layers
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 12
+set sram_clock_pin clk
+# sram clock chains: repeaters every 25 um, each about 22 ps at the slow corner, midway between early and late;
+# a chain more than 10 ps off the mean register arrival is built again
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_spacing 25.0
+set sram_clock_stage_delay 22.0
+set sram_clock_tolerance 10.0
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,5 +1,6 @@
 # macro views of the top: the hardened tile from its abstract, the sram from the kit
 set tile_views build/vfu_tile/abstract
+set tile_gds build/vfu_tile/final.gds
 set sram_lef $platform/lef/fakeram_256x128.lef
 set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
 

@@ -145,11 +145,13 @@ early:
 	$(MAKE) LEVEL=vfu synth
 	signoff run signoff/vfu.toml --early build/vfu/synth.v -j $(SIGNOFF_JOBS) --out build/ci/vfu_early
 
-# the top through global placement on the tile's abstract, with the same checks and its own layout check
+# the top through global placement on the tile's abstract, with the same checks; its own layout check needs the
+# legal placement, since cells still overlap the macros' halos after global placement
 ci-top-flow:
 	$(MAKE) LEVEL=vfu gplace
 	LEVEL=vfu BUILD=build/vfu STAGE=gplace $(call place_and_route,flow/common/ci_checks.tcl,build/vfu/logs/ci_checks.log)
-	$(MAKE) LEVEL=vfu check-top-layout CHECK_STAGE=gplace
+	$(MAKE) LEVEL=vfu place
+	$(MAKE) LEVEL=vfu check-top-layout CHECK_STAGE=place
 
 ci: model-test signoff-function ci-flow eqcheck-tile early ci-top-flow
 

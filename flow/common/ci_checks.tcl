@@ -28,9 +28,15 @@ foreach query $unmatched {
 # every endpoint constrained
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $build/reports/${stage}_ci_setup.rpt
 set channel [open $build/reports/${stage}_ci_setup.rpt]
-set unconstrained [string trim [read $channel]]
+set unconstrained {}
+foreach line [split [read $channel] "\n"] {
+  # a case-analysis constant reaching a macro's pin is told, not unconstrained
+  if {[string trim $line] ne "" && ![string match {*STA-3793*} $line]} {
+    lappend unconstrained $line
+  }
+}
 close $channel
-if {$unconstrained ne ""} {
+if {[llength $unconstrained]} {
   lappend failures "unconstrained or unclocked: see $build/reports/${stage}_ci_setup.rpt"
 }
 

@@ -213,8 +213,8 @@ E-1 into entries 0 to E-1 (ops with ``T = 1`` and no ``drain``). Then:
   with ``clear`` and the last with ``drain``. Each op loads, after each pair, the vector that a later pair or the next
   output needs into the entry that pair has freed, so that the ``E - 1`` vectors left in the register file start the
   next output. The outputs cost ``V - E + 1`` vectors per tile on average (22 at ``T = 256`` with E = 12): a FIRU
-output loads one more, because it also brings in the first vector of the FIRD output after it, and a FIRD output one
-fewer.
+  output loads one more, because it also brings in the first vector of the FIRD output after it, and a FIRD output one
+  fewer.
 
 ``model/vfu_schedule.py`` generates this stream for every ``T`` from 1 to 256 and checks it against the model.
 

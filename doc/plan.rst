@@ -189,3 +189,17 @@ Power
 Tile: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Top: the same lower grid in its own areas, and M8 and M9
 straps over the whole macro, joined through M7. The static drop limit of 3% is shared: 2.4% for the top, with 3.5 mW
 for each SRAM, and 0.6% inside a tile.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb9e477, after both levels had been taken to GDS once. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, named in its commit message, and the outlines
+below join the specification's limits.
+
+=====  =========================  =========================  ==============
+level  die (um)                   core (um)                  die area (um2)
+=====  =========================  =========================  ==============
+tile   105.084 x 53.460           102.924 x 51.300           5,617.79
+top    169.452 x 633.960          165.132 x 629.640          107,426
+=====  =========================  =========================  ==============

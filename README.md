@@ -9,39 +9,43 @@ against the Python model in `model/`.
 
 <img src="runs/vfu_place.png" alt="placed top: tile column, north SRAM row, output SRAMs on the east edge" width="120">
 
-The design is **not signed off**: both levels are placed, not yet routed, and no whole sign-off run has been made.
+Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS, run tile-r3). The top's whole sign-off run
+passed every check but the record of its figures (run top-t7); see the status table for the recording run and the
+project's own checks. The design is not yet declared signed off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | placed tile +52.8 ps, placed top +62.2 ps (ideal clocks) | runs tile-p6, top-p5 |
+| core clock, tile | 943 ps at SS, 5% OCV | setup +48.1 ps, hold +8.0 ps at FF | sign-off, run tile-r3 |
+| core clock, top | 943 ps at SS, 5% OCV | setup +101.4 ps, hold +9.2 ps at FF | sign-off, run top-t7 |
 | throughput | 64 MACs per cycle | 64.000 (top bench `workload`) | sign-off bench check |
 | latency, top | at most T + 14 | T + 11 | top bench `workload` |
 | latency, tile | at most T + 8 | T + 7 | tile bench `workload` |
-| tile outline | about 2:1, 52% | 102.92 x 51.30 um core, 52.2% | run tile-p6 |
-| top outline | about 1:4, 52% | 165.13 x 629.64 um core (1:3.81), 52.0% | run top-p5 |
-| tile channels | at most 12 um | 10.26 um | run top-p5 |
-| SLVT share | at most 28% of cells | tile 5.6%, top 1.3% (placed) | runs tile-p6, top-p5 |
-| register file | 90% of flops gated, box within 30% of the tile | 100% gated, 25.2% | run tile-p6 |
-| cells | about 27,000 per tile | 16,724 at synthesis (E = 12) | `runs/tile-entries.rst` |
-| hold at FF | met | tile -1.5 ps, top -14.2 ps before the clock tree | open |
-| static IR drop | 2.4% top, 0.6% tile | not measured | open |
-| DRC, LVS | clean | not run | open |
+| tile outline | about 2:1, 52% | die 105.08 x 53.46 um, core 102.92 x 51.30 um, 52.2% | run tile-r3 |
+| top outline | about 1:4, 52% | die 169.45 x 633.96 um, core 165.13 x 629.64 um (1:3.81), 52.0% | run top-t7 |
+| tile channels | at most 12 um | 11.34 um | run top-t7 |
+| SLVT share | at most 28% of cells | tile 1.8%, top 2.2% | own checks |
+| register file | 90% of flops gated, box within 30% of the tile | 100% gated, 25.2%, 3.0 um from the multipliers | own checks |
+| cells | about 27,000 per tile | 17,635 at synthesis (E = 12) | `runs/tile-entries.rst` |
+| static IR drop | 2.4% top, 0.6% tile | top 0.97%, tile 0.256% | runs top-t7, tile-r3 |
+| DRC, LVS | clean | clean at both levels (DRC on the command's sampled windows) | runs top-t7, tile-r3 |
+| power, workload | -- | top 115.4 mW (107.2 mW in tiles and SRAMs), tile 9.34 mW | runs top-t7, tile-r3 |
 
-Figures come from the commit named in `runs/runs.rst` for each run.
+Each figure names its run; `runs/runs.rst` gives the commit of each run.
 
 ## Status
 
 | item | state |
 |---|---|
-| specification, interface, design review (R1 to R13) | `doc/` |
-| reference model and op-stream schedule, 324 tests | closed |
-| tile and top RTL, full size | closed; tile at 16.7k cells, far below the 27k estimate, neither padded nor cut |
-| tile bench (11 runs) and top bench (11 runs) | pass in Verilator and the simulator |
-| mutants, coverage | tile pass; top see `signoff/pending` |
-| tile and top placed at 943 ps | closed |
-| clock tree, routing, GDS, whole sign-off run | open |
+| specification, interface, design review (R1 to R13) | `doc/`; RTL frozen at eb9e477 |
+| reference model and op-stream schedule, 342 tests | closed |
+| tile and top RTL, full size | closed; tile 17.6k cells, far below the 27k estimate, neither padded nor cut |
+| benches: tile 11 runs, top 11 runs | pass in Verilator and the simulator; mutants 30/30 and 20/20, coverage 100% at both levels |
+| tile to GDS, whole sign-off | SIGNOFF PASS (tile-r3) |
+| top to GDS, whole sign-off | every check but record passed (top-t7); recording run listed in `runs/runs.rst` |
+| own checks: scan shift, four-state, floorplan and cell targets, bench figures | pass |
+| own checks: flat timing across the hierarchy, clock arrival at the top | see `signoff/pending` |
 
 ## Building and testing
 

@@ -24,4 +24,8 @@ top-p2      top     place      +78.6    0.0       -13.4    --         --     356
 top-p4      top     place      +77.1    0.0       -14.2    --         --     3570.2  before 6d6e7a3, ``top-place.rst``
 top-p5      top     place      +62.2    0.0       -14.2    --         --     3487.1  before 6d6e7a3, ``top-place.rst``
 top-p6      top     place      +62.2    0.0       -14.2    --         --     3487.1  392bc58, ``top-place.rst``
+top-t4      top     route      --       --        --       0          --     --      before 5f69178, ``top-route.rst``
+top-t5      top     GDS        +98.3    0.0       +9.5     0          0      --      before 5f69178, ``top-route.rst``
+top-t6      top     GDS        +70.3    0.0       +7.6     0          0      --      before 5f69178, ``top-route.rst``
+top-t7      top     GDS        +101.4   0.0       +9.2     0          0      3907.2  5f69178, ``top-route.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -9,9 +9,10 @@ against the Python model in `model/`.
 
 <img src="runs/vfu_place.png" alt="placed top: tile column, north SRAM row, output SRAMs on the east edge" width="120">
 
-Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS, run tile-r3). The top's whole sign-off run
-passed every check but the record of its figures (run top-t7); see the status table for the recording run and the
-project's own checks. The design is not yet declared signed off.
+Both levels are routed to GDS and each whole sign-off run gives **SIGNOFF PASS** (runs tile-r3 and top-t7, recorded
+in `runs/signoff.csv`), and the project's own checks pass (`runs/own-checks.rst`). These runs were made on databases
+that make built from the committed scripts in a working tree; `make signoff` from a clean checkout has not yet been
+run from end to end, so the release is not yet declared signed off.
 
 ## Targets and results
 
@@ -43,9 +44,11 @@ Each figure names its run; `runs/runs.rst` gives the commit of each run.
 | tile and top RTL, full size | closed; tile 17.6k cells, far below the 27k estimate, neither padded nor cut |
 | benches: tile 11 runs, top 11 runs | pass in Verilator and the simulator; mutants 30/30 and 20/20, coverage 100% at both levels |
 | tile to GDS, whole sign-off | SIGNOFF PASS (tile-r3) |
-| top to GDS, whole sign-off | every check but record passed (top-t7); recording run listed in `runs/runs.rst` |
-| own checks: scan shift, four-state, floorplan and cell targets, bench figures | pass |
-| own checks: flat timing across the hierarchy, clock arrival at the top | see `signoff/pending` |
+| top to GDS with hardened tiles, whole sign-off | SIGNOFF PASS (top-t7) |
+| own checks: scan shift, four-state, floorplan and cell targets, bench figures, flat timing, clock arrival | 70 of 70 items pass |
+| `make signoff` from a clean checkout | not yet run from end to end |
+| hand-off views (top LEF and Liberty, SPEF, SDC) | built by the flow and the sign-off run; no `[[rebuilt]]` entry yet |
+| weaknesses | flat hold at FF has 1.7 ps; the DRC deck samples windows (218 of 1,088 at the top); the SRAM is a black box in LVS and has a typical-only timing view, so paths touching it are estimates |
 
 ## Building and testing
 

@@ -7,7 +7,7 @@ sample ports, five 256x128 SRAMs (coefficients, two input buffers, two output bu
 column and the result collector. Together they perform 64 multiply-accumulates per cycle with results bit-exact
 against the Python model in `model/`.
 
-<img src="runs/vfu_place.png" alt="placed top: tile column, north SRAM row, output SRAMs on the east edge" width="120">
+<img src="runs/vfu_final.png" alt="routed top: tile column, north SRAM row, output SRAMs on the east edge, M8 and M9 straps" width="120">
 
 Both levels are routed to GDS and each whole sign-off run gives **SIGNOFF PASS** (runs tile-r3 and top-t7, recorded
 in `runs/signoff.csv`), and the project's own checks pass (`runs/own-checks.rst`). These runs were made on databases

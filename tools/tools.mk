@@ -1,4 +1,8 @@
-THREADS ?= 4
+# threads of each level, pinned so that its layout repeats exactly; a level's own value wins over one exported by
+# the make that called it
+threads_vfu_tile := 4
+threads_vfu := 8
+THREADS := $(or $(threads_$(LEVEL)),4)
 
 SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -threads $(THREADS)

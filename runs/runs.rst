@@ -28,4 +28,7 @@ top-t4      top     route      --       --        --       0          --     -- 
 top-t5      top     GDS        +98.3    0.0       +9.5     0          0      --      before 5f69178, ``top-route.rst``
 top-t6      top     GDS        +70.3    0.0       +7.6     0          0      --      before 5f69178, ``top-route.rst``
 top-t7      top     GDS        +101.4   0.0       +9.2     0          0      3907.2  5f69178, ``top-route.rst``
+top-t7s     top     sign-off   +101.4   0.0       +9.2     0          0      3907.2  5f69178, SIGNOFF PASS, recorded
+clean-1     both    GDS        --       --        --       --         --     --      860495e, ``clean-build.rst``
+ci-4        both    CI         --       --        --       --         --     --      76fbf21, ``clean-build.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

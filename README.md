@@ -10,9 +10,9 @@ against the Python model in `model/`.
 <img src="runs/vfu_final.png" alt="routed top: tile column, north SRAM row, output SRAMs on the east edge, M8 and M9 straps" width="120">
 
 Both levels are routed to GDS and each whole sign-off run gives **SIGNOFF PASS** (runs tile-r3 and top-t7, recorded
-in `runs/signoff.csv`), and the project's own checks pass (`runs/own-checks.rst`). These runs were made on databases
-that make built from the committed scripts in a working tree; `make signoff` from a clean checkout has not yet been
-run from end to end, so the release is not yet declared signed off.
+in `runs/signoff.csv`), and the project's own checks pass (`runs/own-checks.rst`). A clean checkout rebuilds both
+final layouts byte for byte (run clean-1), but `make signoff` has not yet run from end to end in one go, so the
+release is not yet declared signed off.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Each figure names its run; `runs/runs.rst` gives the commit of each run.
 | tile to GDS, whole sign-off | SIGNOFF PASS (tile-r3) |
 | top to GDS with hardened tiles, whole sign-off | SIGNOFF PASS (top-t7) |
 | own checks: scan shift, four-state, floorplan and cell targets, bench figures, flat timing, clock arrival | 70 of 70 items pass |
-| `make signoff` from a clean checkout | not yet run from end to end |
+| `make signoff` from a clean checkout | layouts rebuilt identically (clean-1); the whole target not yet run in one go |
 | hand-off views (top LEF and Liberty, SPEF, SDC) | built by the flow and the sign-off run; no `[[rebuilt]]` entry yet |
 | weaknesses | flat hold at FF has 1.7 ps; the DRC deck samples windows (218 of 1,088 at the top); the SRAM is a black box in LVS and has a typical-only timing view, so paths touching it are estimates |
 

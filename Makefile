@@ -17,7 +17,7 @@ SHELL := /bin/bash
 STAGES := floorplan pdn scan gplace place cts route final
 .DEFAULT_GOAL := place
 CORNERS := slow typical fast
-.PHONY: FORCE synth $(STAGES) abstract ci-flow eqcheck-tile equivalence check-layout clean-level
+.PHONY: FORCE synth $(STAGES) abstract ci-flow prove-tile equivalence check-layout clean-level
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 stage_common = tools/tools.mk $(filter-out flow/common/ci_checks.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl flow/$(LEVEL)/*_procs.tcl) \
@@ -100,7 +100,7 @@ ci-flow:
 eq_dir = $(realpath $(BUILD))/equivalence
 EQ_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 
-eqcheck-tile:
+prove-tile:
 	$(MAKE) LEVEL=vfu_tile gplace equivalence
 
 equivalence: $(BUILD)/gplace.odb
@@ -153,7 +153,7 @@ ci-top-flow:
 	$(MAKE) LEVEL=vfu place
 	$(MAKE) LEVEL=vfu check-top-layout CHECK_STAGE=place
 
-ci: model-test signoff-function ci-flow eqcheck-tile early ci-top-flow
+ci: model-test signoff-function ci-flow prove-tile early ci-top-flow
 
 # layout picture of a saved stage, drawn by OpenROAD without a display
 picture:

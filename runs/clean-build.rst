@@ -15,5 +15,5 @@ the tile through global placement with its checks, layout check and equivalence 
 levels, and the top through placement with its checks and layout check. Two earlier rehearsals had failed: the first
 on the top's early check, which had synthesized the tile because the design file's name leaked into the sub-make,
 and the third on the top's CI checks (a timer note counted as an unconstrained endpoint, and halos checked before
-legalisation). Both were fixed before ci-4. A clone has no shared lock folder beside it, so the lock check was
-not applicable there.
+legalisation). Both were fixed before ci-4. The lock check found no locked copy
+beside that clone to compare, and was not applicable there.

@@ -167,6 +167,29 @@ sample registers by the west edge, issue and feeder logic, and the coefficient S
 unrotated with pins facing west, each behind a pin channel of at least 10 um. The exact outline follows the trial
 synthesis and is fixed at RTL freeze.
 
+Sizes and margins
+-----------------
+
+============================  ==============================================================================
+item                          derivation
+============================  ==============================================================================
+tile core                     2,755 um2 of synthesized cells at 52% gives 5,298 um2; at 2:1 on the row and
+                              site grid this is 102.92 x 51.30 um, and 1.08 um of margin makes the die
+                              105.08 x 53.46 um
+register-file region          26 um of the 102.92 um core width, 25% of the tile, under the 30% bound; the
+                              file's 706 um2 fill about half of it
+top width                     west strip 20 um, tile 105.08 um, east strip 40 um, so a core 165.13 um wide
+top height                    eight tiles (5,618 um2 each), five SRAMs (16.72 x 84 um each) and the top's
+                              cells at 52% need a core 629.64 um high (1:3.81)
+tile channels                 10 um planned, raised to 11.34 um so that the tile pitch lies on the 2.16 um
+                              grid that rows and M4 tracks share
+latency                       T + 11 against the bound of T + 14, three cycles spare
+port budgets                  the specification's delays outside the macro leave 943 - 380 = 563 ps for the
+                              op port's first register, 473 ps for the sample port and 518 ps for the result
+                              port before the 28 ps of uncertainty, all from registers at the edge
+static drop                   3% shared as 2.4% for the top and 0.6% inside each tile
+============================  ==============================================================================
+
 Clocks
 ------
 

@@ -48,7 +48,7 @@ Each figure names its run; `runs/runs.rst` gives the commit of each run.
 | own checks: scan shift, four-state, floorplan and cell targets, bench figures, flat timing, clock arrival | 70 of 70 items pass |
 | `make signoff` from a clean checkout | layouts rebuilt identically (clean-1); the whole target not yet run in one go |
 | hand-off views (top LEF and Liberty, SPEF, SDC) | built by the flow and the sign-off run; no `[[rebuilt]]` entry yet |
-| weaknesses | flat hold at FF has 1.7 ps; the DRC deck samples windows (218 of 1,088 at the top); the SRAM is a black box in LVS and has a typical-only timing view, so paths touching it are estimates |
+| weaknesses | flat hold at FF has 1.7 ps; the DRC deck samples windows (218 of 1,088 at the top); the SRAM is a black box in LVS and has a typical-only timing view, so paths touching it are estimates; an RTL run from a random start can trip the output buffer's assertion before reset |
 
 ## Building and testing
 
@@ -56,10 +56,11 @@ The tools needed are the `signoff` command, the synthesis, place-and-route, simu
 `tools/README.rst`, Verilator, OpenROAD (pictures), KLayout and Python 3.11 with pytest. `.ci/run` installs pytest.
 
     make test                # model tests, tile bench, top bench
-    make ci                  # what CI runs
-    make LEVEL=vfu_tile place
-    make LEVEL=vfu place     # builds the tile's abstract first
-    make LEVEL=vfu STAGE=place picture
+    make ci                  # what CI runs, about 12 minutes
+    make LEVEL=vfu_tile final
+    make LEVEL=vfu final     # builds the tile to GDS and its abstract first
+    make LEVEL=vfu STAGE=final picture
+    make signoff             # both levels, the sign-off command on each, and the own checks
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. The test command that CI runs
 is `make ci`.
@@ -75,7 +76,7 @@ is `make ci`.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout scripts, one per stage |
 | `tools/` | everything that names a tool; see `tools/README.rst` |
-| `scripts/` | the project's own layout checks |
+| `scripts/` | the project's own checks of layout, scan, four-state behaviour, flat timing and figures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run table and run records |

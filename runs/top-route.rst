@@ -46,13 +46,18 @@ Congestion map of the final layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make LEVEL=vfu congestion`` reads the routed DEF in OpenROAD, takes the signal wires off and routes the final
-netlist and placement again globally on M2 to M7 with the flow's layer adjustment. On the layout of rel-2 it found
-no overflow on any layer, with M3 the busiest at 19.7% of its tracks (M2 9.2%, M4 5.7%, M5 11.4%, M6 1.9%,
-M7 2.4%). The heat map (``runs/vfu_route_congestion.png``) draws the tiles and SRAMs as full, since their outlines
-are blocked. Of the 170,802 grid cells outside them, 3,938 (2.3%) use 90% or more, nearly all in the spine strip
-between the west pins and the tile column (x = 10 to 30 um) and along the column's east edge (x = 110 to 130 um);
-the median is 42%. The router's own global route in the route stage ended with no overflow, and its tightest cell
-(102%) lies in the spine strip at (16.0, 351.1) um.
+netlist and placement again globally on M2 to M7 with the flow's layer adjustment. On the layout of rel-6 (c147dea,
+the release 1.1 layout, with the tile clock pins unbuffered) it found no overflow on any layer, with M3 the busiest at
+19.8% of its tracks (M2 9.3%, M4 5.8%, M5 11.5%, M6 1.8%, M7 2.2%). The heat map
+(``runs/vfu_route_congestion.png``) draws the tiles and SRAMs as full, since their outlines are blocked. Of the
+170,802 grid cells outside them, 3,816 (2.2%) use 90% or more. Of those, 2,738 lie in the spine strip between the west pins
+and the tile column (x = 10 to 30 um), 305 along the column's east edge (x = 110 to 130 um) and most of the rest in
+the channels between tiles. The median is 41.7%. On rel-2 the same count was 3,938 (2.3%) with a median of 42%.
+
+The router's own global route in rel-6's route stage ended after eight extra rounds with one M3 edge one track over
+its adjusted capacity and free tracks beside it. Its tightest area, at (128.8, 171.0) um on the column's east edge,
+uses 103% of what detailed routing can fill, and no measurable share of the die is above 100%.
+Detailed routing then ended with no violations, and sign-off's DRC and LVS of rel-6 are clean.
 
 Sign-off
 --------

@@ -57,8 +57,8 @@ estimates. A timing view leaves out:
 
 The kit has one set of extraction rules, so the three parasitics files of a level hold the same resistance and
 capacitance, apart from the last digits, which differ between sessions. They keep the couplings. They come from the
-layout flow's extraction, on which the timing views rest: 76.13 pF in all nets of the top and 22.54 pF in a tile,
-against 72.14 pF and 20.54 pF in the sign-off command's own extraction (rel-2). Time the whole macro flat
+layout flow's extraction, on which the timing views rest: 76.17 pF in all nets of the top and 22.54 pF in a tile,
+against 72.19 pF and 20.54 pF in the sign-off command's own extraction (rel-6). Time the whole macro flat
 with ``vfu.v``, ``vfu_tile.v``, the top's parasitics and the tile's parasitics read once for each ``u_tile_N`` by
 ``read_spef -path``.
 

@@ -6,9 +6,10 @@ import hashlib
 import json
 import os
 import re
+import statistics
 import sys
 
-from flat_timing import Miss, require, run_session
+from flat_timing import Miss, kit_libraries, require, run_session
 
 LEVELS = ("vfu_tile", "vfu")
 VIEW_CORNERS = ("slow", "typical", "fast")
@@ -30,6 +31,9 @@ CLOCKS = ("clk", "ring_clk")
 
 # interfaces whose slack is shown but not judged
 UNJUDGED = {"reset": "asynchronous; each enters a two-flop synchroniser, and the constraints bound only its wire"}
+
+# interfaces whose port budgets the specification gives
+SPECIFIED = ("op", "sample", "result")
 
 # ports that need no arc in the functional view
 NO_ARC = {"scan_en": "held at 0 by case analysis in the functional constraints that the views are written from"}
@@ -125,6 +129,7 @@ def liberty_cell(path, cell_name):
         direction = group.attributes.get("direction", direction)
         arcs = []
         trees = {}
+        hold = None
         for timing in group.find("timing"):
             kind = timing.attributes.get("timing_type")
             related = timing.attributes.get("related_pin", group.name)
@@ -140,7 +145,16 @@ def liberty_cell(path, cell_name):
                     if template is None or numbers(template.attributes["index_1"][0])[0] != 0:
                         raise Miss(f"{kind} of {group.name} does not start at slew 0 (line {timing.line} of {path})")
                     trees[(kind, edge)] = numbers(tables[0].attributes["values"][0])[0]
-        pins[group.name] = {"direction": direction, "arcs": arcs, "trees": trees}
+            # the hold time at zero slew on both pins, the later of the two data edges
+            if kind == "hold_rising":
+                for edge in ("rise_constraint", "fall_constraint"):
+                    for table in timing.find(edge):
+                        template = templates.get(table.name)
+                        if template is None or any(numbers(template.attributes[index][0])[0] != 0 for index in ("index_1", "index_2")):
+                            raise Miss(f"{kind} of {group.name} does not start at slew 0 (line {timing.line} of {path})")
+                        value = numbers(table.attributes["values"][0])[0]
+                        hold = max(hold, value) if hold is not None else value
+        pins[group.name] = {"direction": direction, "arcs": arcs, "trees": trees, "hold": hold}
 
     for group in cells[0].children:
         if group.kind == "pin":
@@ -319,6 +333,88 @@ def signoff_port_slack(tsv):
     return slack
 
 
+# a view's hold arc may ask less than flat timing of its own netlist and parasitics by table rounding alone
+ARC_TOLERANCE = 1.0
+
+FLAT_LINES = {
+    "flat": re.compile(r"flat (\S+) (-?[0-9.]+)"),
+    "missing": re.compile(r"missing (\S+)"),
+    "done": re.compile(r"done"),
+}
+
+# lines of the flat session's log that say nothing about the design: the kit's cells with an arc from an output
+FLAT_LOG_LINES = (
+    re.compile(r"^$"),
+    re.compile(r"^Warning 1212: \S+asap7sc7p5t_\S+ line \d+, timing group from output port\.$"),
+)
+
+
+def flat_hold(arguments, corner, signoff_corner, inputs, clock_of, period, failed):
+    """Hold time that each input needs against the clock pin, in ps, timed flat on the top's netlist and parasitics."""
+    out = os.path.join(arguments.out, f"flat_{corner}")
+    try:
+        libraries = kit_libraries(signoff_corner, out, arguments.platform)
+        libraries.append(require(os.path.join(arguments.views, "vfu_tile", f"vfu_tile_{corner}.lib"), "tile view"))
+        netlist = require(os.path.join(arguments.views, TOP, f"{TOP}.v"), "top netlist")
+        spef = require(os.path.join(arguments.views, TOP, f"{TOP}_{corner}.spef"), "top parasitics")
+        derates = [line for line in open(arguments.constraints) if re.match(r"\s*set_timing_derate\s", line)]
+    except (Miss, OSError) as error:
+        failed.append(f"{corner:5s} flat    {error}")
+        return {}
+    if not derates:
+        failed.append(f"{corner:5s} flat    {arguments.constraints} sets no derate")
+        return {}
+    derate_file = os.path.join(out, "derates.sdc")
+    with open(derate_file, "w") as text:
+        text.writelines(derates)
+    results = os.path.join(out, "results.txt")
+    script = os.path.join(out, "flat.tcl")
+    with open(script, "w") as text:
+        text.write(f"set libraries {{{' '.join(libraries)}}}\nset netlist {netlist}\nset spef {spef}\n"
+                   f"set periods {{clk {period['clk']} ring_clk {period['ring_clk']}}}\nset derates {derate_file}\n"
+                   f"set inputs {{{' '.join(f'{{{pin}}} {clock_of[pin]}' for pin in inputs)}}}\nset results {results}\n"
+                   f"source {os.path.join(os.path.dirname(os.path.abspath(__file__)), 'check_views_flat.tcl')}\n")
+    if os.path.exists(results):
+        os.remove(results)
+    log = os.path.join(out, "flat.log")
+    code, text = run_session(arguments.timer, script, log)
+    if code != 0:
+        failed.append(f"{corner:5s} flat    the timer exited with {code}; see {log}")
+        return {}
+    unknown = [line for line in text.splitlines() if not any(pattern.match(line) for pattern in FLAT_LOG_LINES)]
+    if unknown:
+        failed.append(f"{corner:5s} flat    unparsed line in {log}: {unknown[0][:100]}")
+        return {}
+    requirement = {}
+    missing = set()
+    finished = False
+    try:
+        for number, raw in enumerate(open(results), 1):
+            line = raw.rstrip("\n")
+            for kind, pattern in FLAT_LINES.items():
+                if match := pattern.fullmatch(line):
+                    break
+            else:
+                raise Miss(f"unparsed line {number} of {results}: {line}")
+            if kind == "done":
+                finished = True
+            elif kind == "missing":
+                missing.add(match.group(1))
+                failed.append(f"{corner:5s} flat    no hold path from {match.group(1)} in flat timing")
+            else:
+                requirement[match.group(1)] = float(match.group(2))
+    except (Miss, OSError) as error:
+        failed.append(f"{corner:5s} flat    {error}")
+        return {}
+    if not finished:
+        failed.append(f"{corner:5s} flat    {results} ends before the timer finished")
+        return {}
+    for pin in inputs:
+        if pin not in requirement and pin not in missing:
+            failed.append(f"{corner:5s} flat    {results} gives no hold time for {pin}")
+    return requirement
+
+
 def file_sha(path):
     digest = hashlib.sha256()
     with open(path, "rb") as data:
@@ -386,6 +482,8 @@ def main():
 
     table = []
     clock_rows = []
+    differences = {}
+    arc_differences = {}
     for corner, signoff_corner, liberty, pins, budgets, period, uncertainty, seq, tsv in sessions:
         # arcs in the view itself
         ports = {}
@@ -483,6 +581,28 @@ def main():
         for kind, pin, check in [entry for entry in found if entry[0] == "missing"]:
             failed.append(f"{corner:5s} arc     {pin}: the timer finds no {check} path through the view")
 
+        # port by port, view slack less sign-off slack on the interfaces with budgets of the specification
+        for pin, owner in ports.items():
+            if owner not in SPECIFIED:
+                continue
+            for check, signoff_check, label in (("setup", "setup", "input setup"), ("hold", "hold", "input hold"),
+                                                ("late", "setup", "output setup"), ("early", "hold", "output hold")):
+                if check in measured.get(pin, {}) and signoff_check in signoff_slack.get(pin, {}):
+                    difference = measured[pin][check][1] - signoff_slack[pin][signoff_check] * 1000
+                    differences.setdefault((corner, label), []).append((difference, pin))
+
+        # the view's hold arcs against flat timing of the delivered netlist and parasitics, from the same ports
+        flat_inputs = sorted(pin for pin, data in pins.items()
+                             if data["direction"] == "input" and data["hold"] is not None and pin in clock_of)
+        flat_requirement = flat_hold(arguments, corner, signoff_corner, flat_inputs, clock_of, period, failed)
+        for pin in flat_inputs:
+            if pin in flat_requirement:
+                excess = flat_requirement[pin] - pins[pin]["hold"]
+                arc_differences.setdefault(corner, []).append((excess, pin))
+                if excess > ARC_TOLERANCE:
+                    failed.append(f"{corner:5s} arc     {pin}: flat timing needs {flat_requirement[pin]:.1f} ps of hold, "
+                                  f"the view asks {pins[pin]['hold']:.1f}")
+
         for interface, names in INTERFACES.items():
             members = [pin for pin, owner in ports.items() if owner == interface]
             inputs = [pin for pin in members if pins[pin]["direction"] == "input"]
@@ -524,6 +644,20 @@ def main():
     print(f"{'corner':6s} {'clock':9s} {'tree min':>9s} {'tree max':>9s} {'insertion':>10s} {'sign-off mean arrival':>22s}")
     for corner, clock, low, high, insertion, arrival in clock_rows:
         print(f"{corner:6s} {clock:9s} {low:9.1f} {high:9.1f} {insertion:10.1f} {show(arrival):>22s}")
+    print(f"view slack less sign-off slack, port by port on the {', '.join(SPECIFIED)} interfaces, in ps "
+          f"(positive where the views read looser)")
+    print(f"{'corner':6s} {'check':13s} {'ports':>5s} {'least':>7s} {'median':>7s} {'most':>7s}  port of the most")
+    for (corner, label), values in differences.items():
+        values.sort()
+        print(f"{corner:6s} {label:13s} {len(values):5d} {values[0][0]:7.1f} {statistics.median(value for value, pin in values):7.1f} "
+              f"{values[-1][0]:7.1f}  {values[-1][1]}")
+    print("flat hold time at each input less the view's hold arc, both at zero slew, in ps "
+          "(positive where the view asks less than flat timing)")
+    print(f"{'corner':6s} {'ports':>5s} {'least':>7s} {'median':>7s} {'most':>7s}  port of the most")
+    for corner, values in arc_differences.items():
+        values.sort()
+        print(f"{corner:6s} {len(values):5d} {values[0][0]:7.1f} {statistics.median(value for value, pin in values):7.1f} "
+              f"{values[-1][0]:7.1f}  {values[-1][1]}")
     for interface, reason in UNJUDGED.items():
         print(f"note  {interface} slack is shown, not judged: {reason}")
     for pin, reason in NO_ARC.items():

@@ -86,6 +86,12 @@ most and 0 at least, and the capturing register's setup is the budget, with no h
 view, a port of an interface without its arcs, a line of the view or of the timer's output that it cannot read, or a
 negative slack. It also fails when the sign-off run beside it was made on another layout.
 
+The check then times the delivered netlist (``vfu.v``) with the same corner's parasitics and the tile's view flat, in
+a third session, with each input switching at its clock's source edge with no slew and no uncertainty. The hold time
+that each input needs there is set against the view's hold arc at zero slew, and the check fails where the view asks
+more than 1 ps less than flat timing. A fast view written without the specification's derates asked 20 to 23 ps
+less and failed all 201 inputs (``runs/views-flat.rst``).
+
 On the views of rel-5 the check passes. In ps, with the port slack of the rel-5 sign-off run beside them (own
 checks on rel-5):
 
@@ -112,10 +118,25 @@ register nearest the mean arrival, 537.7 ps and 330.2 ps (rel-5). The SoC regist
 and 19 ps (FF) later against the macro's port registers than in sign-off, so inputs lose setup and outputs lose hold.
 Port by port on the op, sample and result interfaces, the views read input setup a median of 32.9 ps (SS) and
 25.1 ps (FF) tighter than sign-off and output hold 79.3 ps and 54.7 ps tighter, while input hold reads 53.6 ps and
-36.8 ps looser and output setup 23.3 ps and 17.4 ps looser (rel-5). The views' hold arcs also ask less than flat
-timing of the same path: 33 ps less on ``op_data[0]`` at SS, in a flat session on the netlist and parasitics of the
-top-t7 sign-off run. Sign-off's figures bind, so the SoC either keeps that hold margin at the macro's inputs or times
-the ports flat.
+36.8 ps looser and output setup 23.3 ps and 17.4 ps looser (rel-6, the same figures as rel-5).
+
+The views' hold arcs themselves equal flat timing of the netlist and parasitics that they were written from: at
+every input the view asks between 0.0 and 8.0 ps (SS) and 0.0 and 4.3 ps (FF) more than flat timing, never less
+(check on rel-6). At FF the 36.8 ps of input hold that the views gain against sign-off come from two sources
+(``runs/views-flat.rst``):
+
+* About 30 ps from the launching clock. Sign-off counts an input's minimum delay from the early arrival of the
+  reference register near the mean arrival, 301.3 ps at FF, and a tree balanced to the view's insertion with 5%
+  early variation launches at 331.6 ps.
+* About 4 ps from parasitics. The views rest on the layout flow's extraction (76.17 pF for the top), and sign-off on
+  its own (72.19 pF), in which the input paths are faster. ``op_data[0]`` needs 215.3 ps of hold at FF on the first
+  and 219.8 ps on the second.
+
+Timed flat with sign-off's parasitics of rel-6 in place of the views' own, the inputs of the op, sample and result
+interfaces need up to 7.3 ps (SS) and 5.4 ps (FF) more hold than the views ask, with medians of 4.4 ps and 3.9 ps,
+and ``scan_in`` up to 11.2 ps and 8.6 ps more. Sign-off's figures bind, so an SoC that times the macro by its views
+keeps that margin at the macro's inputs or times the ports flat with the sign-off parasitics. The first source is the
+SoC's own clock placement, which the views model as it is.
 
 On the views of rel-2 and rel-4 the check failed four items (op setup -18.4 ps and result setup -9.4 ps and hold
 -7.3 ps at SS, result hold -27.8 ps at FF): a buffer at each tile clock pin then put the tiles' latest registers, and

@@ -79,4 +79,8 @@ arrival of sign-off (537.7 ps and 330.2 ps). On rel-2 and rel-4 the same check f
 and result setup -9.4 ps and hold -7.3 ps at SS, result hold -27.8 ps at FF), since the tile clock buffers had moved
 the insertion 43.7 ps (SS) and 40.2 ps (FF) after that mean.
 
+Since views-1 the check also times the delivered netlist flat on the views' own parasitics and fails where an input
+needs more than 1 ps of hold beyond its view's arc. That part was not run on rel-5; on the identical layout of rel-6
+no input needed more than its arc (``runs/views-flat.rst``).
+
 The floorplan, cell and bench-figure items repeat the figures of the README's table.

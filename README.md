@@ -57,7 +57,7 @@ Figures from rel-5 at 450f297.
 | both levels to GDS, eco stage, whole sign-off | closed: rel-5, SIGNOFF PASS on both levels |
 | `make signoff` from a clean checkout in one go | closed: rel-5, 96 minutes, both levels PASS and every own check passes (`runs/release-1.rst`) |
 | hand-off views, `make views`, committed abstracts | closed; `views/`, `[[rebuilt]]` in both configurations |
-| timing views inside SoC registers | closed: every item passes (was 4 misses in release 1.0; `runs/flat-hold.rst`) |
+| timing views inside SoC registers | closed: every item passes (was 4 misses in release 1.0; `runs/flat-hold.rst`); hold arcs equal flat timing of their own netlist and parasitics (views-1) |
 | flat hold at FF | +7.7 ps in both modes, on the top's own worst path (+1.7 ps on top-t7; `runs/flat-hold.rst`) |
 | own checks | all pass: scan shift, four-state, floorplan and cell targets, bench figures, flat timing, clock arrival, timing views |
 | release 1.1 | c147dea, tag `v1.1`; rel-6 under `--release`: SIGNOFF PASS on both levels, every own check passes (`doc/release.rst`) |
@@ -67,7 +67,10 @@ Open:
 
 - The DRC deck samples windows (36 or a fifth of them). The SRAM is a black box in LVS and has a typical-only timing
   view, so paths that touch it are estimates. The kit has no antenna rules.
-- The views' hold arcs at the ports read looser than the sign-off run of the same layout (`doc/integration.rst`).
+- The timing views rest on the layout flow's extraction. Their hold arcs equal flat timing on it, but on sign-off's
+  own parasitics the op, sample and result inputs need up to 7.3 ps (SS) and 5.4 ps (FF) more hold than the views
+  ask, and `scan_in` up to 11.2 and 8.6 ps (views-1, `runs/views-flat.rst`). The SoC keeps that margin or times the
+  ports flat (`doc/integration.rst`).
 - The top's input ports get 8 ps more hold repair than its other paths, for flat timing's port reference; the sample
   port's setup margin at SS fell from +108.4 to +95.4 ps for it (`runs/flat-hold.rst`).
 - The sign-off command's mutant check once failed to start its first bench ("Text file busy") while the coverage

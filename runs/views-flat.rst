@@ -71,6 +71,10 @@ reset      2       3.6       2.2       3.3        2.0
 Flat hold time less the view's arc, in ps. On ``op_data[0]`` at FF the same flat session gives 219.8 ps on sign-off's
 parasitics against 215.3 ps on the views' own.
 
+The two extractions differ in their tools alone. Each was run again on rel-6's final DEF with the same LEFs and the
+kit's rules file: the layout tool's extraction gave 76.17 pF and OpenROAD's, which sign-off runs, 72.19 pF, as in the
+flow and in sign-off. Net by net, OpenROAD's total is a median 0.941 of the layout tool's (``tools/README.rst``).
+
 At FF the median of 36.8 ps is thus about 30 ps of launching clock and about 4 ps of parasitics, with the arcs
 themselves exact. ``doc/integration.rst`` gives the SoC the second part as the hold margin to keep at the macro's
 inputs when it times the macro by its views. The views still rest on the flow's extraction, and nothing in the

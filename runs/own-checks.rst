@@ -80,7 +80,8 @@ and result setup -9.4 ps and hold -7.3 ps at SS, result hold -27.8 ps at FF), si
 the insertion 43.7 ps (SS) and 40.2 ps (FF) after that mean.
 
 Since views-1 the check also times the delivered netlist flat on the views' own parasitics and fails where an input
-needs more than 1 ps of hold beyond its view's arc. That part was not run on rel-5; on the identical layout of rel-6
-no input needed more than its arc (``runs/views-flat.rst``).
+needs more than 1 ps of hold beyond its view's arc. That part was not run on rel-5. In rel-7, whose layouts equal
+rel-5's, no input needed more than its arc (at most 0.0 ps over it at SS and FF, ``runs/views-flat.rst``), and every
+own check passed again.
 
 The floorplan, cell and bench-figure items repeat the figures of the README's table.

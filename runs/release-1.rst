@@ -11,10 +11,11 @@ run         commit       flags                 time        result
 ==========  ===========  ====================  ==========  ==================================================
 rel-1       24f36cc      ``--record``          81 min      tile PASS, top FAIL on ``goals``
 rel-2       ad143bc      ``--record``          79 min      tile PASS, top FAIL on ``rebuilt``
-rel-3       be08db2      ``--release``         --          stopped by hand during the views
+rel-3       be08db2      ``--release``         --          stopped during the views
 rel-4       d477a96      ``--release``         95 min      tile PASS, top PASS, own checks fail check-views
 rel-5       450f297      ``--record``          96 min      tile PASS, top PASS, every own check passes
 rel-6       c147dea      ``--release``         95 min      tile PASS, top PASS, every own check passes
+rel-7       3ccb540      none                  105 min     tile PASS, top PASS, every own check passes
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -29,7 +30,7 @@ fixed. a269ae5 committed the views that rel-2 had built, and be08db2 recorded re
 ``runs/signoff.csv``. Every other check of both levels passed in rel-2, and both levels' final DEFs of rel-2 and
 rel-4 are the same layout, since no input of the flow changed between them.
 
-rel-2's own checks, run by hand after its top run, failed the bench-figure check: it reads the testbenches' workload
+rel-2's own checks, run on their own after its top run, failed the bench-figure check: it reads the testbenches' workload
 logs, which only ``make test`` had written. rel-3 was therefore stopped while it wrote the views, and d477a96 makes the
 check run both testbenches first.
 
@@ -54,6 +55,16 @@ The record check is not applicable in a run that writes the record.
 rel-6 is the run of release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of c147dea, started at
 05:54. Its final DEFs equal rel-5's, its record check held 17 figures of the tile and 31 of the top to rel-5's
 record, and its own checks passed every item. Its verdict lines::
+
+    SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+
+rel-7 is a plain ``make signoff`` from a fresh clone of 3ccb540, whose timing-view check also times the top's
+netlist flat (``runs/views-flat.rst``); the layout scripts, constraints and RTL are those of release 1.1. It started
+at 09:03 and took 105 minutes, with a CI run of the same commit beside it for its first 17. Its final DEFs equal
+rel-6's, its record check held 17 figures of the tile and 31 of the top to rel-5's record, its sign-off figures
+equal rel-5's apart from the simulators' run times, and its own checks passed every item, the new flat part of the timing-view check included. Its
+verdict lines::
 
     SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults

@@ -47,5 +47,6 @@ clk-2h      top     timing     +35.2    0.0       +14.8    0          --     -- 
 clk-3       top     timing     +85.3    0.0       +7.7     0          --     --      7c6711c, ``flat-hold.rst``
 rel-5       both    sign-off   +85.3    0.0       +7.7     0          0      4136.0  450f297, SIGNOFF PASS, recorded
 rel-6       both    sign-off   +85.3    0.0       +7.7     0          0      4136.0  c147dea, SIGNOFF PASS under --release
+rel-7       both    sign-off   +85.3    0.0       +7.7     0          0      4136.0  3ccb540, SIGNOFF PASS, ``release-1.rst``
 views-1     top     views      --       --        --       --         --     --      rel-6's build, check as committed with ``views-flat.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

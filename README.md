@@ -14,7 +14,9 @@ empty build folder (run rel-5, 96 minutes) built both levels to GDS through the 
 the sign-off command on each level and then the project's own checks: SIGNOFF PASS on `vfu_tile` and on `vfu`, and
 every own check passed. Release 1.1 is commit c147dea (tag `v1.1`): its own clean run under the release bars (rel-6,
 `make signoff SIGNOFF_FLAGS=--release`, 95 minutes) rebuilt the same layouts and gave SIGNOFF PASS on both levels with
-every own check passing. Release 1.0 (d477a96, tag `v1.0`) came before and was not signed off: its timing-view check
+every own check passing. rel-7, a plain `make signoff` of 3ccb540 with the timing-view check's new flat part, rebuilt
+the same layouts and gave SIGNOFF PASS on both levels and every own check passing again (105 minutes,
+`runs/release-1.rst`). Release 1.0 (d477a96, tag `v1.0`) came before and was not signed off: its timing-view check
 failed (`doc/release.rst`). The figures below and the pictures come from rel-5 unless they name another run.
 
 ## Targets and results

@@ -85,7 +85,7 @@ ifneq ($(LEVEL),vfu_tile)
 $(tile_views) build/vfu_tile/final.gds: tile-abstract ;
 .PHONY: tile-abstract
 tile-abstract:
-	$(MAKE) LEVEL=vfu_tile DESIGN_JSON=designs/vfu_tile.json final abstract
+	$(MAKE) LEVEL=vfu_tile BUILD=build/vfu_tile DESIGN_JSON=designs/vfu_tile.json final abstract
 endif
 
 # layout checks on the tile's placed database
@@ -124,6 +124,7 @@ include tests/bench.mk
 include tests/bench_top.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 .PHONY: test check-top-layout signoff-function early ci signoff
 

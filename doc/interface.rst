@@ -2,9 +2,10 @@ Wattlebird-VFU interface
 ========================
 
 This document specifies what is seen at the ports and registers of both levels, the top ``vfu`` and the tile
-``vfu_tile``. A testbench can be written from it alone. ``E`` is the number of register-file entries
-(``VFU_ENTRIES`` in ``rtl/vfu_pkg.sv``, 12 in this release, chosen from the allowed 6 to 12 after trial
-synthesis). Cycles are cycles of ``clk`` unless the ring is named.
+``vfu_tile``, in release 1.2. A testbench can be written from it alone. Release 1.2 differs from release 1.1 only in
+the filler beat of the sample port (tag 15, see Sample port), which release 1.1 treated as an illegal tag. ``E`` is
+the number of register-file entries (``VFU_ENTRIES`` in ``rtl/vfu_pkg.sv``, 12 in this release, chosen from the
+allowed 6 to 12 after trial synthesis). Cycles are cycles of ``clk`` unless the ring is named.
 
 Arithmetic
 ----------
@@ -130,7 +131,8 @@ port                dir    bits  meaning
 ``op_data``         in     48    op
 ``op_ready``        out    1     op accepted when high with ``op_valid``
 ``smp_valid``       in     1     sample-port transfer request
-``smp_tag``         in     4     0 .. 7 a sample vector of that tile, 8 ``coef`` a coefficient word, 9 .. 15 illegal
+``smp_tag``         in     4     0 .. 7 a sample vector of that tile, 8 ``coef`` a coefficient word, 9 .. 14
+                                 illegal, 15 a filler
 ``smp_data``        in     128   vector or coefficient word
 ``smp_ready``       out    1     beat accepted when high with ``smp_valid``
 ``res_valid``       out    1     result beat offered
@@ -158,8 +160,11 @@ accepted, and the beat of tile ``k`` in cycle ``T + 11 + k``. A MOVE's first bea
 bound of the specification is ``T + 14``.
 
 Rate. For filters of 8 or more taps, the op stream below returns one vector for every tile every ``T`` cycles with
-every multiplier busy (64 MACs per cycle), provided the sample port keeps up and ``res_ready`` is high. A SWAP costs
-no cycle when at least two ops lie between it and the last op that loads from the positions it frees.
+every multiplier busy (64 MACs per cycle), provided the sample port keeps up and ``res_ready`` is high. The port
+keeps up when it carries on average at most one beat per cycle, fillers and illegal tags included. A filter that
+loads one vector per output needs eight beats every ``T`` cycles, which leaves ``T - 8`` cycles in every ``T`` for
+fillers. A SWAP costs no cycle when at least two ops lie between it and the last op that loads from the positions it
+frees.
 
 Back-pressure. A beat is owed from the cycle that the latency above gives it (counted from issue where a hold
 delays the op) until it is taken. While any beat is owed, ``res_valid`` is high in every cycle, so the port takes a
@@ -202,13 +207,58 @@ pause                 the ring register ``CTRL.pause`` is 1
 The counts are the latest cycles at which a load or write-back lands in tile 7 against the earliest read of a new
 op there, so an op never sees an old value, whichever of its pairs reads the entry.
 
-The sample port stops (``smp_ready`` low) while the beat at its head is a sample vector for a full tile, or a
-coefficient word and no LOADC takes it. It can also stop for a cycle while its four-entry write buffer is full, which
-does not happen when vectors arrive in tile order at one beat per cycle against a feeder reading one per cycle. Because the port is in order, the producer must keep this order to avoid a
+Sample port
+-----------
+
+The sample port is in order. Its head takes at most one beat per cycle, fillers and illegal tags included, and what
+it does with the beat depends on the tag.
+
+===========  =============  ===================================================================================
+``smp_tag``  beat           at the head
+===========  =============  ===================================================================================
+0 .. 7       sample vector  becomes the tile's next vector in the sample store; waits while the tile is full
+8            ``coef``       written to the coefficient store by a LOADC; waits until a LOADC takes it
+9 .. 14      illegal        dropped and counted in ``ERRORS``
+15           filler         dropped with no effect, counted nowhere
+===========  =============  ===================================================================================
+
+The port stops (``smp_ready`` low) while the beat at its head waits. It can also stop for a cycle while its
+four-entry write buffer is full, which does not happen when vectors arrive in tile order at one beat per cycle
+against a feeder reading one per cycle. Because the port is in order, the producer must keep this order to avoid a
 deadlock: the coefficient words of a LOADC follow every sample vector that ops issued before the LOADC need, and
 sample vectors that need space freed by a SWAP issued after the LOADC follow its coefficient words.
 
-Illegal sample tags (9 to 15) are accepted, dropped and counted in ``ERRORS``.
+Illegal tags are accepted like any beat, take the head for one cycle, and are then dropped and counted in
+``ERRORS``.
+
+Filler beats. A filler (tag 15) lets the producer pad a burst or fill a cycle in which it has nothing to send. It is
+accepted like any beat and takes the head for exactly one cycle, as an illegal tag does, and is then dropped. It never
+waits at the head, writes nothing, takes no sample-store position, is not one of a LOADC's words and changes no ring
+register. Its only cost is that cycle of the head: while beats queue behind it, each filler delays them by one cycle,
+and a filler sent in a cycle in which the head would otherwise be empty costs nothing. The rules of port order above
+do not apply to fillers, which can stand anywhere in the stream. In release 1.1 tag 15 was an illegal tag like 9 to
+14: its cost at the head was the same, and it was counted in ``ERRORS``.
+
+==============================================  ===================================================================
+a filler meets                                  outcome
+==============================================  ===================================================================
+the coefficient words of a LOADC                The LOADC skips it and takes the next ``count`` beats tagged
+                                                ``coef``, so every word goes to the address it would have without
+                                                fillers. The LOADC ends only after every filler between its first
+                                                and last word has passed the head, one cycle each, and the ops
+                                                behind it wait for that.
+a coefficient word that no LOADC takes yet      A filler ahead of the word is dropped at once. A filler behind it
+                                                waits in port order until a LOADC has taken the word.
+a full tile                                     A filler at the head is dropped at once, since it needs no space, so
+                                                fillers are accepted while every tile is full. A filler behind a
+                                                vector for a full tile waits in port order until a SWAP frees space
+                                                and the vector has been taken.
+a core reset                                    Fillers in flight are discarded with every other beat. A filler
+                                                accepted in the first cycle after the reset is dropped at the head
+                                                like any other, the first vector of a tile after it is still that
+                                                tile's vector 0, and ``ERRORS`` reads 0 at the next snapshot until an
+                                                illegal op or tag arrives.
+==============================================  ===================================================================
 
 Op stream for a filter
 ----------------------
@@ -277,12 +327,14 @@ address     name      access  reset   content
 ``0x05``    OPS_HI    R       0       bits 15:8
 ``0x06``    BEATS_LO  R       0       snapshot of result beats taken since core reset, bits 7:0
 ``0x07``    BEATS_HI  R       0       bits 15:8
-``0x08``    ERRORS    R       0       snapshot of illegal ops plus illegal sample tags, saturating at 255
+``0x08``    ERRORS    R       0       snapshot of illegal ops plus illegal sample tags (9 to 14), saturating
+                                      at 255. Fillers are not counted.
 others      --        R       0       writes ignored
 ==========  ========  ======  ======  ==================================================================
 
 Writing ``snap`` as 1 while a snapshot is pending has no further effect. ``ERRORS`` counts an illegal op
-when issue drops it and an illegal tag when it reaches the head of the sample port, a few cycles after acceptance. STATUS bits follow the core with a synchroniser's
+when issue drops it and an illegal tag when it reaches the head of the sample port, a few cycles after acceptance. A
+tag behind a stopped head is counted only once it reaches the head. STATUS bits follow the core with a synchroniser's
 delay (a few ``ring_clk`` cycles).
 
 Tile ports (``vfu_tile``)

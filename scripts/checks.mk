@@ -86,3 +86,50 @@ flat-timing-tile flat-timing-top: flat-timing-%:
 clock-skew:
 	python3 scripts/clock_skew.py --top-out $(TOP_SIGNOFF) --tile-report $(TILE_SIGNOFF)/report.json \
 	  --tile-views build/vfu_tile/abstract --timer "$(STA)" --out $(CHECKS_DIR)/clock_skew
+
+# the same checks on the release 1.2 eco of the top: its patched netlist and rtl, its layout and its sign-off run;
+# the tile and the scan chains are 1.1's
+ECO1_TOP_SIGNOFF ?= build/signoff/vfu_eco1
+ECO1_NETLIST := build/vfu_eco1/final.v
+ECO1_OWN_CHECKS := scan-shift-eco1 four-state-eco1 floorplan-targets-eco1 flat-timing-eco1-tile flat-timing-eco1-top \
+  clock-skew-eco1
+
+.PHONY: own-checks-eco1 $(ECO1_OWN_CHECKS)
+
+own-checks-eco1:
+	@failed=""; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(checks_make) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco1: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-eco1: all passed"
+
+scan-shift-eco1:
+	python3 scripts/scan_shift.py prepare --level vfu --out $(CHECKS_DIR)/scan_vfu_eco1 --top vfu \
+	  --netlist $(TILE_NETLIST) --netlist $(ECO1_NETLIST) --report build/vfu/reports/scan_chains.txt \
+	  --block vfu_tile=build/vfu_tile/reports/scan_chains.txt --model models/fakeram_256x128.v --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/scan_vfu_eco1/sources.f,scan_shift_tb,$(CHECKS_DIR)/scan_vfu_eco1/simulation.log)
+	python3 scripts/scan_shift.py judge --level vfu --out $(CHECKS_DIR)/scan_vfu_eco1 --log $(CHECKS_DIR)/scan_vfu_eco1/simulation.log
+
+four-state-eco1:
+	python3 scripts/four_state.py prepare --level vfu --out $(CHECKS_DIR)/four_state_vfu_eco1 \
+	  --design build/vfu_eco1/vfu_eco1.json --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/four_state_vfu_eco1/sources.f,four_state_tb,$(CHECKS_DIR)/four_state_vfu_eco1/simulation.log)
+	python3 scripts/four_state.py judge --level vfu --out $(CHECKS_DIR)/four_state_vfu_eco1 \
+	  --log $(CHECKS_DIR)/four_state_vfu_eco1/simulation.log
+
+floorplan-targets-eco1:
+	@status=0; \
+	python3 scripts/check_top_floorplan.py --settings flow/vfu/settings.tcl --floorplan build/vfu/floorplan.def \
+	  --placed build/vfu_eco1/final.def --tile-lef build/vfu_tile/abstract/vfu_tile.lef || status=1; \
+	python3 scripts/check_cells.py --tile $(TILE_NETLIST) --top $(ECO1_NETLIST) --settings flow/vfu_tile/settings.tcl || status=1; \
+	exit $$status
+
+flat-timing-eco1-tile flat-timing-eco1-top: flat-timing-eco1-%:
+	python3 scripts/flat_timing.py --level $(level_$*) --tile-out $(TILE_SIGNOFF) --top-out $(ECO1_TOP_SIGNOFF) \
+	  --timer "$(STA)" --out $(CHECKS_DIR)/flat_eco1_$(level_$*) --jobs $(FLAT_JOBS)
+
+clock-skew-eco1:
+	python3 scripts/clock_skew.py --top-out $(ECO1_TOP_SIGNOFF) --tile-report $(TILE_SIGNOFF)/report.json \
+	  --tile-views build/vfu_tile/abstract --timer "$(STA)" --out $(CHECKS_DIR)/clock_skew_eco1

@@ -126,7 +126,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco1.mk
 
-.PHONY: test check-top-layout signoff-function early ci signoff
+.PHONY: test check-top-layout signoff-function eco1-function early ci signoff
 
 SIGNOFF_JOBS ?= 8
 # for example --release, or --record to renew runs/signoff.csv
@@ -147,6 +147,10 @@ signoff-function:
 	signoff run signoff/vfu.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/vfu_function
 	signoff run signoff/vfu.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/vfu_mutants
 
+# the release 1.2 eco's design description and bench on its patched copy
+eco1-function: eco1-source
+	signoff run signoff/vfu_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/vfu_eco1_function
+
 # constraints and taps of every level before routing: the tile on its placed DEF, the top on its netlist
 early:
 	$(MAKE) LEVEL=vfu_tile gplace
@@ -162,7 +166,7 @@ ci-top-flow:
 	$(MAKE) LEVEL=vfu place
 	$(MAKE) LEVEL=vfu check-top-layout CHECK_STAGE=place
 
-ci: model-test signoff-function ci-flow prove-tile early ci-top-flow
+ci: model-test signoff-function eco1-function ci-flow prove-tile early ci-top-flow
 
 # layout picture of a saved stage, drawn by OpenROAD without a display
 picture:
@@ -181,11 +185,15 @@ worst-paths:
 	python3 scripts/worst_paths.py --run vfu_tile=build/signoff/vfu_tile --run vfu=build/signoff/vfu \
 	  --label "$(or $(RUN),$$(git rev-parse --short HEAD))" --out runs/worst-paths.rst
 
-# every level to GDS from a clean checkout, the sign-off command on each (tile first), then the own checks
+# every level to GDS from a clean checkout, the release 1.2 eco on the top's final database, the sign-off command
+# on each (tile first), then the own checks of 1.1 and of the eco
 signoff:
 	$(MAKE) LEVEL=vfu_tile final abstract
 	$(MAKE) LEVEL=vfu final
 	$(MAKE) views
+	$(MAKE) eco1-views
 	signoff run signoff/vfu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_tile
 	signoff run signoff/vfu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu
+	signoff run signoff/vfu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_eco1
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco1

@@ -9,7 +9,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED := rtl model tb tests designs models
 ECO1_VIEWS := build/views/$(ECO1)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-bench
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-bench eco1-commit-views
 
 # the patched copy; rsync -c rewrites only files whose content changed
 eco1-source:
@@ -39,3 +39,9 @@ eco1-views: eco1
 eco1-bench: eco1-source
 	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) -I $(CURDIR) -f tests/bench_top.mk \
 	  BENCH_TOP_BUILD=$(CURDIR)/$(ECO1_BUILD)/bench_top bench-top
+
+# the eco's timing views kept in views/, which its sign-off holds equal to the ones just built; its LEF is held
+# equal to 1.1's
+eco1-commit-views: eco1-views
+	@mkdir -p views/$(ECO1)
+	cp $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/vfu/vfu_$(corner).lib) views/$(ECO1)/

@@ -29,6 +29,10 @@ def main():
         bench[key] = [moved(name) for name in bench.get(key, [])]
     design["model"] = moved(design["model"])
 
+    # the bench runs from the project's root, where tests/cases/top holds the frozen release's cases
+    cases = moved("tests/cases/top")
+    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+
     text = json.dumps(design, indent=2) + "\n"
     if not args.out.exists() or args.out.read_text() != text:
         args.out.write_text(text)

@@ -9,7 +9,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED := rtl model tb tests designs models
 ECO1_VIEWS := build/views/$(ECO1)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-bench eco1-commit-views
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-bench eco1-commit-views eco1-picture
 
 # the patched copy; rsync -c rewrites only files whose content changed
 eco1-source:
@@ -45,3 +45,9 @@ eco1-bench: eco1-source
 eco1-commit-views: eco1-views
 	@mkdir -p views/$(ECO1)
 	cp $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/vfu/vfu_$(corner).lib) views/$(ECO1)/
+
+# picture of the changed area for the run record
+eco1-picture: eco1
+	python3 flow/common/eco_picture.py --def $(ECO1_BUILD)/final.def --start-def build/vfu/final.def \
+	  --changes $(ECO1_BUILD)/reports/eco1_changes.txt --margin 3 --out $(ECO1_BUILD)/eco1_area.png \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -75,6 +75,26 @@ by ``make views commit-views`` fails sign-off.
 The GDS holds no SRAM layout, so LVS takes each SRAM as a black box by its LEF pins, and the top's LVS traces the
 tiles only to their pins. The integrator's LVS needs the SRAM's own layout and netlist.
 
+Views of release 1.2
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 is a functional ECO of the 1.1 top (``doc/release.rst``, ``runs/eco1.rst``). ``make eco1-views`` writes
+the views of the ECO'd top into ``build/views/vfu_eco1/vfu/``, with the file names and contents of the table above.
+The tiles, the pins, the outline and the clock tree are those of 1.1, so the views of release 1.2 are:
+
+* the tile's views of 1.1, unchanged (``build/views/vfu_tile/``, ``views/vfu_tile*``).
+* the top's LEF of 1.1. The ECO's LEF equals it byte for byte, and its sign-off holds it so against
+  ``views/vfu.lef``.
+* the top's timing views of 1.2, committed as ``views/vfu_eco1/vfu_slow.lib``, ``vfu_typical.lib`` and
+  ``vfu_fast.lib`` and held by ``[[rebuilt]]`` in ``signoff/vfu_eco1.toml``. The two new gates and the nine rerouted
+  nets lie between the sample port's head and the error counter, on no path from or to a port. Compared value by
+  value with 1.1's views, the arcs differ by at most 0.38 ps at SS, 0.27 ps at TT and 0.20 ps at FF, and the area
+  grows by 0.07 um2.
+* the GDS, the netlists, the parasitics and the constraints from ``build/views/vfu_eco1/vfu/``.
+
+``views/vfu_slow.lib``, ``vfu_typical.lib`` and ``vfu_fast.lib`` stay the views of release 1.1, held by
+``signoff/vfu.toml``. The margins in this document were measured on release 1.1 and were not measured again on 1.2.
+
 Timing view check
 ^^^^^^^^^^^^^^^^^
 

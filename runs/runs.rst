@@ -49,4 +49,11 @@ rel-5       both    sign-off   +85.3    0.0       +7.7     0          0      413
 rel-6       both    sign-off   +85.3    0.0       +7.7     0          0      4136.0  c147dea, SIGNOFF PASS under --release
 rel-7       both    sign-off   +85.3    0.0       +7.7     0          0      4136.0  3ccb540, SIGNOFF PASS, ``release-1.rst``
 views-1     top     views      --       --        --       --         --     --      rel-6's build, check as committed with ``views-flat.rst``
+eco1-1      top     ECO        +84.4    0.0       +7.6     --         0      --      before 0488615, wide fill window, ``eco1.rst``
+eco1-2      top     ECO        +84.4    0.0       +7.6     --         0      --      0488615, ``eco1.rst``
+eco1-s1     top     sign-off   --       --        --       --         --     --      0488615, frozen error, ``eco1.rst``
+eco1-s2     top     sign-off   --       --        --       --         --     --      821dc50, bench FAIL (17 runs), ``eco1.rst``
+eco1-s3     top     sign-off   +85.4    0.0       +7.7     0          0      4136.0  6d4194a, goals lacked bench figures, ``eco1.rst``
+eco1-s4     top     sign-off   --       --        --       --         --     --      7d80912, function checks pass, ``eco1.rst``
+eco1-s5     top     sign-off   +85.4    0.0       +7.7     0          0      4136.0  7d80912, all but levels pass, recorded
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -28,6 +28,35 @@ vfu,setup_slack_ns,0.085304
 vfu,synth_cells,14524
 vfu,timed_endpoints,22848
 vfu,wire_length_um,436086
+vfu_eco1,bench_credit_macs_per_cycle,56.008
+vfu_eco1,bench_credit_owed_beats,502
+vfu_eco1,bench_credit_starved_cycles,0
+vfu_eco1,bench_cycles,7115
+vfu_eco1,bench_even_owed_beats,0
+vfu_eco1,bench_even_starved_cycles,0
+vfu_eco1,bench_latency_over_taps,11
+vfu_eco1,bench_macs_per_cycle,64
+vfu_eco1,bench_pattern_macs_per_cycle,56.004
+vfu_eco1,bench_pattern_owed_beats,263
+vfu_eco1,bench_pattern_starved_cycles,0
+vfu_eco1,bench_stall_macs_per_cycle,64
+vfu_eco1,bench_stall_owed_beats,40
+vfu_eco1,bench_stall_starved_cycles,0
+vfu_eco1,bench_steady_from_ns,909.523
+vfu_eco1,bench_steady_to_ns,6461.91
+vfu_eco1,cell_area_um2,4136.04
+vfu_eco1,core_area_um2,103974
+vfu_eco1,die_area_um2,107426
+vfu_eco1,excepted_endpoints,188
+vfu_eco1,exceptions,22
+vfu_eco1,hold_slack_ns,0.00774
+vfu_eco1,max_delays_ns,0.943
+vfu_eco1,period_ns,0.943
+vfu_eco1,power_mw,115.434
+vfu_eco1,setup_slack_ns,0.085358
+vfu_eco1,synth_cells,14442
+vfu_eco1,timed_endpoints,22848
+vfu_eco1,wire_length_um,436369
 vfu_tile,bench_cycles,4113
 vfu_tile,bench_latency_over_taps,7
 vfu_tile,bench_macs_per_cycle,8

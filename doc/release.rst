@@ -1,3 +1,79 @@
+Release 1.2
+===========
+
+Release 1.2 of the Wattlebird-VFU hard macro is commit e0a9de1, tagged ``v1.2``. It adds the filler beat to the
+sample port as a functional ECO on the final database of the release 1.1 top. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder (run rel-8, 65 minutes) rebuilt both
+1.1 levels, applied the ECO to the top's final database, wrote the views of both releases, ran the sign-off command
+with its release bars on ``vfu_tile``, ``vfu`` and ``vfu_eco1`` and then the project's own checks of both releases.
+
+The change
+----------
+
+A sample-port beat tagged 15 is a filler: it is accepted, takes the head of the port for one cycle and is dropped
+with no effect. In release 1.1 it was an illegal tag, counted in ``ERRORS``. Tags 9 to 14 stay illegal and counted
+(``doc/interface.rst``, Sample port). The rate at which the port accepts beats and the ring registers are unchanged.
+The output buffer's assertions also wait for a reset to have acted, which changes no gate.
+
+The RTL, model and testbench of 1.1 stay in the repository as they are, and ``make`` still rebuilds the 1.1 databases
+of both levels unchanged. The change is held as patches in ``eco/eco1``, applied to a copy under ``build/``. The
+patched top is synthesized by the project's synthesis script, and ``flow/vfu/eco1.tcl`` patches the 1.1 top's final
+database to that netlist: two gates added, one removed, nine nets rerouted, no repair (``runs/eco1.rst``).
+
+Verdicts
+--------
+
+=========  ==========================================================================================
+level      verdict of ``signoff run --release`` (rel-8)
+=========  ==========================================================================================
+vfu_tile   SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+vfu        SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+vfu_eco1   SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+=========  ==========================================================================================
+
+``vfu`` is the release 1.1 top, rebuilt unchanged, and ``vfu_eco1`` the release 1.2 top. The ECO's configuration
+includes the top's locked limits, and its frozen check held ports, pins, pin order, outline, clock tree and placement
+to the 1.1 top's final DEF.
+
+Figures of the release
+----------------------
+
+From rel-8's sign-off run of ``vfu_eco1`` and its own checks:
+
+==================================  ===============================  ===============================
+figure                              vfu (1.1)                        vfu_eco1 (1.2)
+==================================  ===============================  ===============================
+setup at SS, 943 ps, 5% OCV         +85.3 ps                         +85.4 ps
+hold at FF                          +7.7 ps                          +7.7 ps
+flat setup at SS, hold at FF        +48.1 ps, +7.7 ps                +48.1 ps, +7.7 ps
+static drop                         0.99% (limit 2.4%)               0.99% (limit 2.4%)
+DRC, LVS                            clean                            clean
+power at the workload, TT           115.4 mW                         115.4 mW
+throughput, latency                 64 MACs per cycle, T + 11        64 MACs per cycle, T + 11
+cells added, removed, resized       --                               2, 1, 0
+cells moved, nets rerouted          --                               0, 9
+==================================  ===============================  ===============================
+
+The ECO's goals bound the frozen figures by the patch's own estimate (at most 2 added, 1 removed, none resized or
+moved, 9 nets rerouted), and every one was met exactly.
+
+Views
+-----
+
+Release 1.2 delivers the tile's views and the top's LEF of release 1.1 (the ECO's LEF equals 1.1's byte for byte),
+and the top's new timing views, GDS, netlists, parasitics and constraints from ``make eco1-views``
+(``doc/integration.rst``, Views of release 1.2). The committed timing views of 1.2 are ``views/vfu_eco1/``; those in
+``views/vfu_*.lib`` stay release 1.1's.
+
+Known limitations
+-----------------
+
+Those of release 1.1 stand, but for the random-start assertion, which release 1.2's RTL no longer has (the 1.1 RTL
+in ``rtl/`` keeps it). The margins of ``doc/integration.rst`` and the timing-view check were measured on 1.1 and not
+repeated on the ECO's views. The bench's filler scenarios start after a core reset, not from power-on, and the bench
+does not check the cycle at which a LOADC writes a word behind fillers or how many beats the port takes behind a
+stopped head, which the specification leaves free.
+
 Release 1.1
 ===========
 

@@ -119,8 +119,22 @@ bench (12 runs), coverage, mutants     pass            pass
 =====================================  ==============  ==============
 
 The resynthesized netlist differs from 1.1's in most of its gates, because synthesis maps the whole top again, but
-only the tag-error event register's next state differs, and the ECO's netlist is proved equal to it. The release run
-with the levels check is in ``runs/release-1.rst``.
+only the tag-error event register's next state differs, and the ECO's netlist is proved equal to it.
+
+The release run rel-8 (``runs/release-1.rst``) built the ECO again from a fresh clone of e0a9de1, to the same final
+DEF, and gave ``SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults`` under ``--release``, with the
+levels check passing on the tile's run and the record check holding 31 figures to eco1-s5's. Its figures equal
+eco1-s5's: setup +85.4 ps at SS, hold +7.7 ps at FF, 0.99% static drop, 115.4 mW, the frozen figures above. The own
+checks of the ECO passed every item in rel-8:
+
+.. code-block:: text
+
+   scan_shift vfu: all passed             (8 chains, 128 bits each, 0 wrong, 0 unknown)
+   four_state vfu: all passed
+   check_top_floorplan: all passed, check_cells: all passed
+   flat_timing vfu_tile: all passed, flat_timing vfu: all passed
+   pass  func  FF  setup WNS 257.7 TNS 0.0 ps, hold WNS 7.7 TNS 0.0 ps, 33740 of 33740 registers clocked
+   clock_skew vfu: all passed
 
 Failed or unchecked on the way
 ------------------------------

@@ -16,6 +16,7 @@ rel-4       d477a96      ``--release``         95 min      tile PASS, top PASS, 
 rel-5       450f297      ``--record``          96 min      tile PASS, top PASS, every own check passes
 rel-6       c147dea      ``--release``         95 min      tile PASS, top PASS, every own check passes
 rel-7       3ccb540      none                  105 min     tile PASS, top PASS, every own check passes
+rel-8       e0a9de1      ``--release``         65 min      tile PASS, top PASS, ECO PASS, every own check passes
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -68,6 +69,20 @@ verdict lines::
 
     SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+
+rel-8 is the run of release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of e0a9de1, started at
+15:03 with a CI run of the same commit beside it for its first 7 minutes. From that commit ``make signoff`` also
+builds the release 1.2 ECO on the top's final database (``runs/eco1.rst``), writes its views, runs the sign-off
+command on ``vfu_eco1`` after the top, and ends with the own checks of both releases. Its final DEFs of both 1.1
+levels equal those of the working build from which the ECO's views were committed, and its ECO's final DEF and
+report equal that build's too. The record check held 17 figures of the tile and 31 of the top to rel-5's record,
+and 31 of the ECO to eco1-s5's. The own checks of 1.1 and of the ECO passed every item. Its verdict lines::
+
+    SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+
+It took 65 minutes, by ``/usr/bin/time`` around the make (rel-7: 105 minutes).
 
 Figures
 -------

@@ -9,7 +9,13 @@ against the Python model in `model/`.
 
 <img src="runs/vfu_final.png" alt="routed top: tile column, north SRAM row, output SRAMs on the east edge, M8 and M9 straps" width="120"> <img src="runs/vfu_tile_final.png" alt="routed tile: register file on the west, multipliers and accumulators to the east" width="320">
 
-The design is signed off at commit 450f297. One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an
+Release 1.2 (commit e0a9de1, tag `v1.2`) adds filler beats to the sample port as a functional ECO on the final
+database of the release 1.1 top, and is signed off: one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
+with an empty build folder (run rel-8, 65 minutes) gave SIGNOFF PASS on `vfu_tile`, on `vfu` (the 1.1 top, rebuilt
+unchanged) and on `vfu_eco1` (the 1.2 top), and every own check of both releases passed. The ECO added two gates,
+removed one and rerouted nine nets (`runs/eco1.rst`, `doc/release.rst`).
+
+The design was first signed off at commit 450f297. One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an
 empty build folder (run rel-5, 96 minutes) built both levels to GDS through the eco stage, wrote the hand-off views, ran
 the sign-off command on each level and then the project's own checks: SIGNOFF PASS on `vfu_tile` and on `vfu`, and
 every own check passed. Release 1.1 is commit c147dea (tag `v1.1`): its own clean run under the release bars (rel-6,
@@ -40,6 +46,8 @@ failed (`doc/release.rst`). The figures below and the pictures come from rel-5 u
 | static IR drop | 2.4% top, 0.6% tile | top 0.99%, tile 0.256% | sign-off |
 | DRC, LVS | clean | clean at both levels (DRC on the command's sampled windows) | sign-off |
 | power, workload | -- | top 115.4 mW (107.2 mW in tiles and SRAMs), tile 9.34 mW | sign-off |
+| release 1.2 top (`vfu_eco1`) | 943 ps at SS, 5% OCV, same limits | setup +85.4 ps at SS, hold +7.7 ps at FF, drop 0.99%, 115.4 mW, DRC and LVS clean (rel-8) | sign-off |
+| release 1.2 ECO | frozen ports, pins, outline, clock tree, placement | 2 cells added, 1 removed, 0 resized, 0 moved, 9 nets rerouted, each within its goal (rel-8) | sign-off frozen check and goals |
 
 The tile's layout is byte for byte that of tile-r3, and rel-5's final DEFs equal those of the build that
 made the committed views. `runs/release-1.rst` gives every corner and mode,
@@ -48,7 +56,7 @@ made the committed views. `runs/release-1.rst` gives every corner and mode,
 
 ## Closed and open
 
-Figures from rel-5 at 450f297.
+Figures from rel-5 at 450f297, and from rel-8 at e0a9de1 for release 1.2.
 
 | item | state |
 |---|---|
@@ -62,6 +70,8 @@ Figures from rel-5 at 450f297.
 | timing views inside SoC registers | closed: every item passes (was 4 misses in release 1.0; `runs/flat-hold.rst`); hold arcs equal flat timing of their own netlist and parasitics (views-1) |
 | flat hold at FF | +7.7 ps in both modes, on the top's own worst path (+1.7 ps on top-t7; `runs/flat-hold.rst`) |
 | own checks | all pass: scan shift, four-state, floorplan and cell targets, bench figures, flat timing, clock arrival, timing views |
+| release 1.2, filler beats | e0a9de1, tag `v1.2`; rel-8 under `--release`: SIGNOFF PASS on `vfu_tile`, `vfu` and `vfu_eco1`, every own check of both releases passes (`doc/release.rst`) |
+| functional ECO flow | closed: patches in `eco/eco1`, resynthesis, `flow/common/functional_patch.py`, placement on fill, incremental routing; specification in `doc/interface.rst`, model 346 tests, the twelve top-bench runs carry the filler scenarios (`runs/eco1.rst`) |
 | release 1.1 | c147dea, tag `v1.1`; rel-6 under `--release`: SIGNOFF PASS on both levels, every own check passes (`doc/release.rst`) |
 | release 1.0 | d477a96, `doc/release.rst`; not signed off (timing-view check) |
 
@@ -79,8 +89,13 @@ Open:
   check built its own bench beside it, in the CI run of bd0ae6f. CI now runs the mutant check in a sign-off run of its
   own; `make signoff` still runs every check of a level together, and a repeat of that failure there would show as a
   mutant check error, not as a pass.
-- An RTL run from a random start can trip the output buffer's assertion before the reset acts (netlists carry no
-  assertions, so gate simulation is not affected).
+- An RTL run of release 1.1 from a random start can trip the output buffer's assertion before the reset acts
+  (netlists carry no assertions, so gate simulation is not affected). Release 1.2's RTL gates the assertions on a
+  reset having acted (`eco/eco1/01a-rtl-assertion-reset.patch`); `rtl/` stays 1.1's.
+- Release 1.2: the timing-view check and the margins of `doc/integration.rst` were not run again on the ECO's views;
+  its arcs differ from 1.1's by at most 0.38 ps. The bench's filler scenarios start after a core reset, not from
+  power-on, and it does not check the cycle at which a LOADC writes a word behind fillers or how many beats the port
+  takes behind a stopped head, which the specification leaves free (`runs/eco1.rst`).
 
 
 ## Building, views and sign-off
@@ -90,12 +105,16 @@ The tools needed are the `signoff` command, the synthesis, place-and-route, simu
 in `runs/`) and Python 3.11 with pytest. `.ci/run` installs pytest.
 
     make test                # model tests, tile bench, top bench
-    make ci                  # what CI runs, about 14 minutes
+    make ci                  # what CI runs, 7 to 15 minutes
     make LEVEL=vfu_tile final
     make LEVEL=vfu final     # builds the tile to GDS and its abstract first
     make views               # hand-off views of both levels in build/views/LEVEL
     make views commit-views  # the same, and the abstracts copied to views/
-    make signoff             # both levels to GDS, the views, the sign-off command on each, and the own checks
+    make eco1-bench          # the top bench on the release 1.2 sources (eco/eco1 applied to a copy)
+    make eco1                # release 1.2: the functional ECO on the 1.1 top's final database
+    make eco1-views          # its hand-off views in build/views/vfu_eco1/vfu
+    make signoff             # both levels and the ECO to GDS, the views, the sign-off command on vfu_tile, vfu and
+                             # vfu_eco1, and the own checks of both releases
     make signoff SIGNOFF_FLAGS=--record    # the same, renewing runs/signoff.csv
     make signoff SIGNOFF_FLAGS=--release   # the same under the release bars, compared with runs/signoff.csv
     make LEVEL=vfu STAGE=final picture
@@ -115,10 +134,11 @@ and timed.
 | `tb/`, `tests/` | testbenches, generated cases and their generators, model tests |
 | `model/` | reference model and op-stream schedule |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the layout scripts, one per stage, with the shared steps in `flow/common` and the hand-off views in `flow/handoff.mk` |
+| `flow/` | the layout scripts, one per stage, with the shared steps in `flow/common`, the hand-off views in `flow/handoff.mk` and release 1.2's ECO in `flow/eco1.mk` and `flow/vfu/eco1.tcl` |
+| `eco/` | release 1.2's changes to the RTL, model and testbench, as patches applied to a copy under `build/` |
 | `tools/` | everything that names a tool; see `tools/README.rst` |
 | `scripts/` | the project's own checks of layout, scan, four-state behaviour, flat timing, views and figures |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `views/` | the committed abstracts (LEF and Liberty) of both levels, generated by `make views commit-views` |
+| `views/` | the committed abstracts (LEF and Liberty) of both levels, generated by `make views commit-views`, and release 1.2's timing views of the top in `views/vfu_eco1` (`make eco1-commit-views`) |
 | `doc/` | plan, interface, design review, integration notes, release notes |
 | `runs/` | run table and run records |

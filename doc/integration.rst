@@ -93,7 +93,9 @@ The tiles, the pins, the outline and the clock tree are those of 1.1, so the vie
 * the GDS, the netlists, the parasitics and the constraints from ``build/views/vfu_eco1/vfu/``.
 
 ``views/vfu_slow.lib``, ``vfu_typical.lib`` and ``vfu_fast.lib`` stay the views of release 1.1, held by
-``signoff/vfu.toml``. The margins in this document were measured on release 1.1 and were not measured again on 1.2.
+``signoff/vfu.toml``. ``make check-views-eco1`` runs the timing-view check below on the views of 1.2, and gave the
+figures of 1.1 on the build of rel-8 (op setup +53.2 ps at SS, result hold +12.7 ps at FF). The other margins in
+this document were measured on release 1.1 only.
 
 Timing view check
 ^^^^^^^^^^^^^^^^^

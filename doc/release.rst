@@ -69,8 +69,9 @@ Known limitations
 -----------------
 
 Those of release 1.1 stand, but for the random-start assertion, which release 1.2's RTL no longer has (the 1.1 RTL
-in ``rtl/`` keeps it). The margins of ``doc/integration.rst`` and the timing-view check were measured on 1.1 and not
-repeated on the ECO's views. The bench's filler scenarios start after a core reset, not from power-on, and the bench
+in ``rtl/`` keeps it). The timing-view check was not among the own checks of rel-8; run afterwards on rel-8's build
+(``make check-views-eco1``), it passed with 1.1's figures. The other margins of ``doc/integration.rst`` were measured
+on 1.1 only. The bench's filler scenarios start after a core reset, not from power-on, and the bench
 does not check the cycle at which a LOADC writes a word behind fillers or how many beats the port takes behind a
 stopped head, which the specification leaves free.
 

@@ -154,4 +154,7 @@ Failed or unchecked on the way
   free). The bench counts an illegal tag when it is accepted and the design when it reaches the head, and every
   ``ERRORS`` read comes after the stream has passed the head, so a tag waiting behind a stopped head at a snapshot is
   not checked.
-* The timing-view check (``make check-views``) was not run on the ECO's views.
+* The timing-view check was not part of the ECO's own checks in rel-8. It was added after the release
+  (``make check-views-eco1``, in ``own-checks-eco1`` from then on) and run on rel-8's build: every item passed, with
+  the same figures as 1.1's views (op setup +53.2 ps at SS and result hold +12.7 ps at FF inside SoC registers,
+  each view's input hold arc within 8.0 ps of flat timing).

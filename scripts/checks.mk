@@ -92,9 +92,9 @@ clock-skew:
 ECO1_TOP_SIGNOFF ?= build/signoff/vfu_eco1
 ECO1_NETLIST := build/vfu_eco1/final.v
 ECO1_OWN_CHECKS := scan-shift-eco1 four-state-eco1 floorplan-targets-eco1 flat-timing-eco1-tile flat-timing-eco1-top \
-  clock-skew-eco1
+  clock-skew-eco1 check-views-eco1
 
-.PHONY: own-checks-eco1 $(ECO1_OWN_CHECKS)
+.PHONY: own-checks-eco1 check-views-eco1 $(ECO1_OWN_CHECKS)
 
 own-checks-eco1:
 	@failed=""; \
@@ -133,3 +133,9 @@ flat-timing-eco1-tile flat-timing-eco1-top: flat-timing-eco1-%:
 clock-skew-eco1:
 	python3 scripts/clock_skew.py --top-out $(ECO1_TOP_SIGNOFF) --tile-report $(TILE_SIGNOFF)/report.json \
 	  --tile-views build/vfu_tile/abstract --timer "$(STA)" --out $(CHECKS_DIR)/clock_skew_eco1
+
+# the eco's timing views in the same wrapper, beside its sign-off run; the tile's views are 1.1's
+check-views-eco1:
+	ln -sfn ../vfu_tile $(VIEWS_DIR)/vfu_eco1/vfu_tile
+	python3 scripts/check_views.py --views $(VIEWS_DIR)/vfu_eco1 --constraints constraints/vfu_func.sdc \
+	  --signoff $(ECO1_TOP_SIGNOFF) --layout build/vfu_eco1/final.def --timer "$(STA)" --out $(CHECKS_DIR)/views_eco1

@@ -92,8 +92,9 @@ Open:
 - An RTL run of release 1.1 from a random start can trip the output buffer's assertion before the reset acts
   (netlists carry no assertions, so gate simulation is not affected). Release 1.2's RTL gates the assertions on a
   reset having acted (`eco/eco1/01a-rtl-assertion-reset.patch`); `rtl/` stays 1.1's.
-- Release 1.2: the timing-view check and the margins of `doc/integration.rst` were not run again on the ECO's views;
-  its arcs differ from 1.1's by at most 0.38 ps. The bench's filler scenarios start after a core reset, not from
+- Release 1.2: the timing-view check passed on the ECO's views only after rel-8, on rel-8's build (op setup +53.2
+  ps at SS, result hold +12.7 ps at FF, as for 1.1); the views-against-sign-off margins of `doc/integration.rst`
+  were not measured again, and the ECO's arcs differ from 1.1's by at most 0.38 ps. The bench's filler scenarios start after a core reset, not from
   power-on, and it does not check the cycle at which a LOADC writes a word behind fillers or how many beats the port
   takes behind a stopped head, which the specification leaves free (`runs/eco1.rst`).
 

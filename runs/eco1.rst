@@ -122,9 +122,14 @@ The resynthesized netlist differs from 1.1's in most of its gates, because synth
 only the tag-error event register's next state differs, and the ECO's netlist is proved equal to it.
 
 The release run rel-8 (``runs/release-1.rst``) built the ECO again from a fresh clone of e0a9de1, to the same final
-DEF, and gave ``SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults`` under ``--release``, with the
-levels check passing on the tile's run and the record check holding 31 figures to eco1-s5's. Its figures equal
-eco1-s5's: setup +85.4 ps at SS, hold +7.7 ps at FF, 0.99% static drop, 115.4 mW, the frozen figures above. The own
+DEF, and gave these verdicts under ``--release``::
+
+    SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+
+In the ECO's run the levels check passed on the tile's run, and the record check held 31 figures to eco1-s5's.
+Its figures equal eco1-s5's: setup +85.4 ps at SS, hold +7.7 ps at FF, 0.99% static drop, 115.4 mW, the frozen figures above. The own
 checks of the ECO passed every item in rel-8:
 
 .. code-block:: text
@@ -155,6 +160,7 @@ Failed or unchecked on the way
   ``ERRORS`` read comes after the stream has passed the head, so a tag waiting behind a stopped head at a snapshot is
   not checked.
 * The timing-view check was not part of the ECO's own checks in rel-8. It was added after the release
-  (``make check-views-eco1``, in ``own-checks-eco1`` from then on) and run on rel-8's build: every item passed, with
+  (``make check-views-eco1``, in ``own-checks-eco1`` from 08c2030) and run on rel-8's build: every item passed, with
   the same figures as 1.1's views (op setup +53.2 ps at SS and result hold +12.7 ps at FF inside SoC registers,
-  each view's input hold arc within 8.0 ps of flat timing).
+  each view's input hold arc within 8.0 ps of flat timing). rel-9, a whole ``make signoff`` of 08c2030, ran it
+  too, and it passed.

@@ -17,6 +17,7 @@ rel-5       450f297      ``--record``          96 min      tile PASS, top PASS, 
 rel-6       c147dea      ``--release``         95 min      tile PASS, top PASS, every own check passes
 rel-7       3ccb540      none                  105 min     tile PASS, top PASS, every own check passes
 rel-8       e0a9de1      ``--release``         65 min      tile PASS, top PASS, ECO PASS, every own check passes
+rel-9       08c2030      none                  72 min      tile PASS, top PASS, ECO PASS, every own check passes
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -83,6 +84,16 @@ and 31 of the ECO to eco1-s5's. The own checks of 1.1 and of the ECO passed ever
     SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
 
 It took 65 minutes, by ``/usr/bin/time`` around the make (rel-7: 105 minutes).
+
+rel-9 is a plain ``make signoff`` from a fresh clone of 08c2030, whose own checks of the ECO also run the timing-view
+check on its views; the flow, the constraints, the patches and the configurations are those of release 1.2. It
+started at 16:13 with a CI run of the same commit beside it for its first 7 minutes. Its final DEFs of all three
+equal rel-8's, its record check held 17, 31 and 31 figures, and its own checks of both releases passed every item,
+the ECO's timing-view check included. Its verdict lines::
+
+    SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
 
 Figures
 -------

@@ -57,4 +57,5 @@ eco1-s3     top     sign-off   +85.4    0.0       +7.7     0          0      413
 eco1-s4     top     sign-off   --       --        --       --         --     --      7d80912, function checks pass, ``eco1.rst``
 eco1-s5     top     sign-off   +85.4    0.0       +7.7     0          0      4136.0  7d80912, all but levels pass, recorded
 rel-8       all     sign-off   +85.4    0.0       +7.7     0          0      4136.0  e0a9de1, SIGNOFF PASS on all three under --release
+rel-9       all     sign-off   +85.4    0.0       +7.7     0          0      4136.0  08c2030, SIGNOFF PASS on all three, ``release-1.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

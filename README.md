@@ -13,7 +13,8 @@ Release 1.2 (commit e0a9de1, tag `v1.2`) adds filler beats to the sample port as
 database of the release 1.1 top, and is signed off: one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
 with an empty build folder (run rel-8, 65 minutes) gave SIGNOFF PASS on `vfu_tile`, on `vfu` (the 1.1 top, rebuilt
 unchanged) and on `vfu_eco1` (the 1.2 top), and every own check of both releases passed. The ECO added two gates,
-removed one and rerouted nine nets (`runs/eco1.rst`, `doc/release.rst`).
+removed one and rerouted nine nets (`runs/eco1.rst`, `doc/release.rst`). rel-9, a plain `make signoff` of 08c2030
+(72 minutes), rebuilt the same three layouts and passed again, with the ECO's timing-view check added.
 
 The design was first signed off at commit 450f297. One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an
 empty build folder (run rel-5, 96 minutes) built both levels to GDS through the eco stage, wrote the hand-off views, ran
@@ -92,9 +93,10 @@ Open:
 - An RTL run of release 1.1 from a random start can trip the output buffer's assertion before the reset acts
   (netlists carry no assertions, so gate simulation is not affected). Release 1.2's RTL gates the assertions on a
   reset having acted (`eco/eco1/01a-rtl-assertion-reset.patch`); `rtl/` stays 1.1's.
-- Release 1.2: the timing-view check passed on the ECO's views only after rel-8, on rel-8's build (op setup +53.2
-  ps at SS, result hold +12.7 ps at FF, as for 1.1); the views-against-sign-off margins of `doc/integration.rst`
-  were not measured again, and the ECO's arcs differ from 1.1's by at most 0.38 ps. The bench's filler scenarios start after a core reset, not from
+- Release 1.2: the timing-view check on the ECO's views joined its own checks after rel-8; it passed on rel-8's
+  build and in rel-9, a whole `make signoff` of 08c2030 (op setup +53.2 ps at SS, result hold +12.7 ps at FF, as
+  for 1.1). The views-against-sign-off margins of `doc/integration.rst` were not measured again, and the ECO's arcs
+  differ from 1.1's by at most 0.38 ps. The bench's filler scenarios start after a core reset, not from
   power-on, and it does not check the cycle at which a LOADC writes a word behind fillers or how many beats the port
   takes behind a stopped head, which the specification leaves free (`runs/eco1.rst`).
 

@@ -1,12 +1,22 @@
 LEVEL ?= vfu_tile
-BUILD := build/$(LEVEL)
+# a speed grade of the macro (GRADE=1200) builds into a folder and a design description of its own, at its own period
+GRADE ?=
+NAME := $(LEVEL)$(if $(GRADE),_$(GRADE))
+BUILD := build/$(NAME)
+TILE_BUILD := build/vfu_tile$(if $(GRADE),_$(GRADE))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-DESIGN_JSON := designs/$(LEVEL).json
+DESIGN_JSON := designs/$(NAME).json
 ABSTRACT_FROM ?= final
+
+grade_period_1200 := 833
+ifneq ($(GRADE),)
+VFU_CLOCK_PERIOD_PS := $(or $(grade_period_$(GRADE)),$(error no period for grade $(GRADE)))
+export VFU_CLOCK_PERIOD_PS GRADE
+endif
 
 include tools/tools.mk
 
-export LEVEL BUILD THREADS PLATFORM_DIR DESIGN_JSON ABSTRACT_FROM
+export LEVEL BUILD THREADS PLATFORM_DIR DESIGN_JSON ABSTRACT_FROM TILE_BUILD
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -22,11 +32,12 @@ CORNERS := slow typical fast
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 stage_common = tools/tools.mk $(addprefix flow/common/,setup.tcl report.tcl scan.tcl place.tcl) \
   $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl flow/$(LEVEL)/*_procs.tcl) \
+  $(if $(GRADE),$(wildcard flow/$(LEVEL)/settings_$(GRADE).tcl)) \
   $(wildcard constraints/$(LEVEL)_*.sdc)
 
 # the top maps the tile and the SRAM by their slow views
 blackboxes_vfu := vfu_tile
-macro_libs_vfu = build/vfu_tile/abstract/vfu_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+macro_libs_vfu = $(TILE_BUILD)/abstract/vfu_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 BLACKBOXES = $(blackboxes_$(LEVEL))
 MACRO_LIBS = $(macro_libs_$(LEVEL))
 export BLACKBOXES MACRO_LIBS
@@ -47,15 +58,15 @@ settings_synth = BLACKBOXES=$(BLACKBOXES)
 settings_abstract = ABSTRACT_FROM=$(ABSTRACT_FROM)
 
 # the top places the tile by its abstract
-tile_views := build/vfu_tile/abstract/vfu_tile.lef $(foreach corner,$(CORNERS),build/vfu_tile/abstract/vfu_tile_$(corner).lib)
+tile_views := $(TILE_BUILD)/abstract/vfu_tile.lef $(foreach corner,$(CORNERS),$(TILE_BUILD)/abstract/vfu_tile_$(corner).lib)
 needs_floorplan_vfu := $(tile_views)
 # the top's GDS merges the tile's
-needs_final_vfu := build/vfu_tile/final.gds
+needs_final_vfu := $(TILE_BUILD)/final.gds
 
 stamps := $(foreach stage,synth $(STAGES) abstract,$(BUILD)/stamps/$(stage).sha)
 $(stamps): $(BUILD)/stamps/%.sha: $$(inputs_%) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) $(settings_$*)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) $(settings_$*)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages
@@ -82,10 +93,10 @@ $(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract.sha
 	VIEW=$* $(call place_and_route,flow/$(LEVEL)/abstract.tcl,$(BUILD)/logs/abstract_$*.log)
 
 ifneq ($(LEVEL),vfu_tile)
-$(tile_views) build/vfu_tile/final.gds: tile-abstract ;
+$(tile_views) $(TILE_BUILD)/final.gds: tile-abstract ;
 .PHONY: tile-abstract
 tile-abstract:
-	$(MAKE) LEVEL=vfu_tile BUILD=build/vfu_tile DESIGN_JSON=designs/vfu_tile.json final abstract
+	$(MAKE) LEVEL=vfu_tile BUILD=$(TILE_BUILD) DESIGN_JSON=designs/$(notdir $(TILE_BUILD)).json final abstract
 endif
 
 # layout checks on the tile's placed database

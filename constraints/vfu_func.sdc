@@ -1,4 +1,9 @@
-create_clock -name clk -period 943 [get_ports clk]
+# functional period in ps; the 1.2 GHz grade sets VFU_CLOCK_PERIOD_PS
+set core_period 943
+if {[info exists ::env(VFU_CLOCK_PERIOD_PS)]} {
+  set core_period $::env(VFU_CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -65,34 +70,36 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 # rst_n and ring_rst_n are asynchronous and enter two-flop synchronisers; the input delay of 0 only starts the path
 set core_reset_sync [get_pins {u_reset_control.u_core_reset_sync.first_stage*/D}]
 set_input_delay 0 -clock clk [get_ports rst_n]
-# asynchronous reset: its wire to the synchroniser is bounded by 943 ps, the functional core period
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+# asynchronous reset: its wire to the synchroniser is bounded by the functional core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
 # asynchronous reset: no phase relation to clk, so no hold check
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 set ring_reset_sync [get_pins {u_reset_control.u_ring_reset_sync.first_stage*/D}]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-# asynchronous reset: its wire to the synchroniser is bounded by 943 ps
-set_max_delay 943 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
+# asynchronous reset: its wire to the synchroniser is bounded by the functional core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
 # asynchronous reset: no phase relation to ring_clk, so no hold check
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # crossings between clk and ring_clk, which are asynchronous
 set core_synchronisers [get_pins {u_snapshot.u_pause_sync.first_stage*/D u_snapshot.u_request_sync.first_stage*/D}]
-# ring to core synchronisers: the wire into the first stage is bounded by 943 ps, a tenth of a ring cycle
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_synchronisers
+# ring to core synchronisers: the wire into the first stage is bounded by the functional core period, under a
+# tenth of a ring cycle
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_synchronisers
 # ring to core synchronisers: the clocks have no phase relation, so no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to $core_synchronisers
 set ring_synchronisers [get_pins {u_ring_node.u_acknowledge_sync.first_stage*/D u_ring_node.u_paused_sync.first_stage*/D
                                   u_ring_node.u_active_sync.first_stage*/D}]
-# core to ring synchronisers: the wire into the first stage is bounded by 943 ps
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $ring_synchronisers
+# core to ring synchronisers: the wire into the first stage is bounded by the functional core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $ring_synchronisers
 # core to ring synchronisers: the clocks have no phase relation, so no hold check
 set_false_path -hold -from [get_clocks clk] -to $ring_synchronisers
 
 # the snapshot holding register is copied into the ring's counters only once the acknowledge has passed its
 # synchroniser, at least two ring cycles after the register last changed
 set ring_counters [get_pins {u_ring_node.ops*/D u_ring_node.beats*/D u_ring_node.errors*/D}]
-# snapshot copy: bounded by 943 ps, far inside the two ring cycles in which the holding register is stable
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $ring_counters
+# snapshot copy: bounded by the functional core period, far inside the two ring cycles in which the holding
+# register is stable
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $ring_counters
 # snapshot copy: the holding register does not change while the ring copies it, so no hold check
 set_false_path -hold -from [get_clocks clk] -to $ring_counters

@@ -1,4 +1,9 @@
-create_clock -name clk -period 943 [get_ports clk]
+# functional period in ps; the 1.2 GHz grade sets VFU_CLOCK_PERIOD_PS
+set core_period 943
+if {[info exists ::env(VFU_CLOCK_PERIOD_PS)]} {
+  set core_period $::env(VFU_CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

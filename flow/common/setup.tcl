@@ -6,6 +6,10 @@ file mkdir $build/reports
 if {[file exists flow/$level/settings.tcl]} {
   source flow/$level/settings.tcl
 }
+# a speed grade changes some settings of its level
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "" && [file exists flow/$level/settings_$::env(GRADE).tcl]} {
+  source flow/$level/settings_$::env(GRADE).tcl
+}
 
 # kit views: LVT is the base flavour, SLVT is allowed, RVT serves the instantiated clock gates and the port drivers
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef

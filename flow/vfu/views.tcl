@@ -1,6 +1,11 @@
 # macro views of the top: the hardened tile from its abstract, the sram from the kit
-set tile_views build/vfu_tile/abstract
-set tile_gds build/vfu_tile/final.gds
+# a speed grade's top takes its own grade's tile
+set tile_build build/vfu_tile
+if {[info exists ::env(TILE_BUILD)]} {
+  set tile_build $::env(TILE_BUILD)
+}
+set tile_views $tile_build/abstract
+set tile_gds $tile_build/final.gds
 set sram_lef $platform/lef/fakeram_256x128.lef
 set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
 

@@ -23,6 +23,10 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {$cell_area / $core_utilisation}]
 set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {2 * round($core_area / $core_width / $row_height / 2) * $row_height}]
+# a speed grade keeps the outline frozen with the first release's netlist
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts "floorplan: cell area [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"

@@ -23,7 +23,7 @@ level-views: $(view_files)
 # view inputs, hashed rather than made, so that no layout stage is started from here
 view_scripts = tools/tools.mk flow/handoff.mk flow/common/handoff.tcl flow/common/setup.tcl \
   $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl)
-view_macro_libs_vfu = build/vfu_tile/abstract/vfu_tile_$(1).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+view_macro_libs_vfu = $(TILE_BUILD)/abstract/vfu_tile_$(1).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 view_corner_inputs = $(BUILD)/final.odb $(view_scripts) constraints/$(LEVEL)_func.sdc $(call view_macro_libs_$(LEVEL),$(1))
 view_inputs_gds = $(BUILD)/final.gds
 view_inputs_layout = $(BUILD)/final.odb $(view_scripts)
@@ -34,7 +34,7 @@ view_inputs_fast = $(call view_corner_inputs,fast)
 
 $(view_dir)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(view_inputs_$*) || exit 1; echo "THREADS=$(THREADS)"; } > $@.new
+	@{ sha256sum $(view_inputs_$*) || exit 1; echo "THREADS=$(THREADS)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(view_dir)/$(LEVEL).gds: $(view_dir)/stamps/gds.sha
@@ -53,13 +53,30 @@ $(view_dir)/$(LEVEL)_%.lib: $(view_dir)/stamps/%.sha
 $(view_dir)/$(LEVEL)_%.spef: $(view_dir)/$(LEVEL)_%.lib
 	@test -s $@ || { echo "$@ is missing: remove $< to write both again"; exit 1; }
 
-# the constraints of each mode as delivered
+# the constraints of each mode as delivered; a grade's functional constraints carry its own period
+delivered_period = $(or $(VFU_CLOCK_PERIOD_PS),943)
 $(view_dir)/$(LEVEL)_%.sdc: $(view_dir)/stamps/sdc.sha
-	cp constraints/$(LEVEL)_$*.sdc $@
+	sed -e 's/^set core_period 943$$/set core_period $(delivered_period)/' constraints/$(LEVEL)_$*.sdc > $@.new
+	if [ $* = func ]; then grep -qx 'set core_period $(delivered_period)' $@.new; fi
+	mv $@.new $@
 
 # the abstracts kept in views/, which sign-off holds equal to the ones just built ([[rebuilt]])
 committed_views := $(foreach level,$(VIEW_LEVELS),$(VIEWS_DIR)/$(level)/$(level).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(level)/$(level)_$(corner).lib))
+
+# the 1.2 GHz grade's views, each level in a folder of its own; its LEFs must equal 1.1's, so only its timing views
+# are kept in views/
+GRADE_VIEW_DIRS := $(VIEWS_DIR)/vfu_tile_1200 $(VIEWS_DIR)/vfu_1200
+.PHONY: grade-views commit-grade-views
+
+grade-views:
+	$(MAKE) --no-print-directory LEVEL=vfu_tile GRADE=1200 VIEWS_DIR=$(VIEWS_DIR)/vfu_tile_1200 level-views
+	$(MAKE) --no-print-directory LEVEL=vfu GRADE=1200 VIEWS_DIR=$(VIEWS_DIR)/vfu_1200 level-views
+
+commit-grade-views: grade-views
+	@mkdir -p views/vfu_tile_1200 views/vfu_1200
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_tile_1200/vfu_tile/vfu_tile_$(corner).lib) views/vfu_tile_1200/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_1200/vfu/vfu_$(corner).lib) views/vfu_1200/
 
 commit-views: views
 	@mkdir -p views

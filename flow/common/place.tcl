@@ -23,7 +23,7 @@ proc repair_clocked_design {} {
   global setup_margin hold_margin
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   detailed_placement
   check_placement -verbose
   global_connect

@@ -80,3 +80,11 @@ proc save_stage {stage} {
 proc restrict_cells {} {
   set_dont_use [list *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG* DHL* DLL*]
 }
+
+# hold repair may spend setup slack; a level that sets hold_setup_floor keeps every setup path above it
+proc hold_repair_options {} {
+  if {[info exists ::hold_setup_floor]} {
+    return [list -setup_margin $::hold_setup_floor]
+  }
+  return {}
+}

@@ -42,7 +42,7 @@ if {[llength $repairs]} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   }
 
   # cells that the repair left alone are locked, so that legalisation moves only new and resized ones

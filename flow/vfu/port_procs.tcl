@@ -12,6 +12,6 @@ proc repair_input_hold {ports margin hold_margin} {
     error "no input port matches $ports"
   }
   set_input_delay {*}$::core_outside -min [expr {-$margin}] $inputs
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   set_input_delay {*}$::core_outside -min 0 $inputs
 }

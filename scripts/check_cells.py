@@ -81,12 +81,16 @@ def main():
     parser = argparse.ArgumentParser(description="SLVT share of each level and the register file's clock-gated share")
     parser.add_argument("--tile", required=True, help="the tile's netlist")
     parser.add_argument("--top", required=True, help="the top's netlist")
-    parser.add_argument("--settings", required=True, help="the tile's flow settings, which name the register file's cells")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the tile's flow settings, which name the register file's cells, then any of its grade")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        regfile_cells = read_settings(arguments.settings)["regfile_cells"]
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
+        regfile_cells = settings["regfile_cells"]
         tile = netlist.read([arguments.tile])["vfu_tile"]
         top = netlist.read([arguments.top])["vfu"]
         slvt_share(report, "vfu_tile", tile)

@@ -285,7 +285,8 @@ def check_regfile(report, layout, sizes, settings):
 
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets on the tile's layout and flow settings")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings of the level, then any of its grade, which win")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of a placed stage")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
@@ -293,7 +294,9 @@ def main():
 
     report = Report()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         sizes = read_sizes(arguments.platform)
         floorplan = Layout(arguments.floorplan)
         placed = Layout(arguments.placed)

@@ -446,7 +446,8 @@ def check_chains(report, layout, masters, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings of the level, then any of its grade, which win")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of a placed stage")
     parser.add_argument("--tile-lef", required=True, help="the tile's abstract")
@@ -455,7 +456,9 @@ def main():
 
     report = Report()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         masters = read_masters([os.path.join(arguments.platform, "lef", name) for name in KIT_LEFS] + [arguments.tile_lef])
         margin = float(settings["core_margin"])
         floorplan = Layout(arguments.floorplan, margin)

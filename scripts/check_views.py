@@ -41,11 +41,11 @@ NO_ARC = {"scan_en": "held at 0 by case analysis in the functional constraints t
 SOC_FLOP = "DFFHQNx1_ASAP7_75t_L"
 
 
-def view_files(views, level):
+def view_files(folder, level):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_physical.v"]
     names += [f"{level}_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("lib", "spef")]
     names += [f"{level}_{mode}.sdc" for mode in MODES]
-    return [os.path.join(views, level, name) for name in names]
+    return [os.path.join(folder, name) for name in names]
 
 
 # Liberty, read completely: a statement that is not a group, an attribute or a closing brace stops the check
@@ -173,24 +173,75 @@ def pattern_regex(pattern):
     return re.compile("^" + "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern) + "$")
 
 
-def read_budgets(path, ports):
+NUMBER = r"[0-9]+(?:\.[0-9]*)?"
+
+
+def sdc_number(token, scalars, where):
+    """A number in the constraints, written out or held in a variable set before."""
+    if re.fullmatch(NUMBER, token):
+        return float(token)
+    if match := re.fullmatch(r"\$(\w+)", token):
+        if match.group(1) not in scalars:
+            raise Miss(f"{where}: ${match.group(1)} is not set to a number before it is used")
+        return scalars[match.group(1)]
+    raise Miss(f"{where}: {token} is neither a number nor a variable")
+
+
+def read_budgets(path, ports, environment=os.environ):
     """Input and output delays of the functional constraints, in ps, by port: {port: {(direction, bound): value}}."""
     variables = {}
+    scalars = {}
     clocks = {}
     budgets = {}
     period = {}
     uncertainty = {}
     derate = {}
+    guard = None
     for number, raw in enumerate(open(path), 1):
         line = raw.strip()
+        where = f"line {number} of {path}"
+        if not line or line.startswith("#"):
+            continue
+
+        # a number that the environment overrides, in the one form that the timer is also given:
+        # if {[info exists ::env(NAME)]} { set variable $::env(NAME) }
+        if match := re.fullmatch(r"if \{\[info exists ::env\((\w+)\)\]\} \{", line):
+            if guard:
+                raise Miss(f"unparsed line {number} of {path}: {line}")
+            guard = match.group(1)
+            continue
+        if guard:
+            if line == "}":
+                guard = None
+            elif (match := re.fullmatch(r"set (\w+) \$::env\((\w+)\)", line)) and match.group(2) == guard:
+                if guard in environment:
+                    value = environment[guard].strip()
+                    if not re.fullmatch(NUMBER, value):
+                        raise Miss(f"{where}: {guard} is {environment[guard]!r} in the environment, not a number")
+                    scalars[match.group(1)] = float(value)
+            else:
+                raise Miss(f"unparsed line {number} of {path}: {line}")
+            continue
+        if re.match(r"(if|else|elseif)\b", line) or "::env" in line:
+            raise Miss(f"unparsed line {number} of {path}: {line}")
+        if match := re.fullmatch(rf"set (\w+) ({NUMBER})", line):
+            scalars[match.group(1)] = float(match.group(2))
+            continue
+
         if match := re.fullmatch(r"set (\w+) \[get_ports \{([^}]*)\}\]", line):
             variables[match.group(1)] = match.group(2).split()
             continue
         if match := re.fullmatch(r"set (\w+) \[at_mean_arrival (\w+)\]", line):
             clocks[match.group(1)] = match.group(2)
             continue
-        if match := re.fullmatch(r"create_clock -name (\w+) -period ([0-9.]+) \[get_ports \w+\]", line):
-            period[match.group(1)] = float(match.group(2))
+        if re.match(r"create_clock\b", line):
+            match = re.fullmatch(r"create_clock -name (\w+) -period (\S+) \[get_ports \w+\]", line)
+            if not match:
+                raise Miss(f"unparsed line {number} of {path}: {line}")
+            value = sdc_number(match.group(2), scalars, where)
+            if value <= 0:
+                raise Miss(f"{where}: clock {match.group(1)} has a period of {value:g} ps")
+            period[match.group(1)] = value
             continue
         if match := re.fullmatch(r"set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks \{[\w ]+\}\]", line):
             uncertainty[match.group(1)] = float(match.group(2))
@@ -223,6 +274,8 @@ def read_budgets(path, ports):
             for port in matched:
                 budgets.setdefault(port, {"clock": clock})[(direction, bound)] = float(value)
                 budgets[port].setdefault((direction, "min"), 0.0)
+    if guard:
+        raise Miss(f"{path} ends inside the block on {guard}")
     for name in CLOCKS:
         if name not in period:
             raise Miss(f"{path} creates no clock {name}")
@@ -354,9 +407,9 @@ def flat_hold(arguments, corner, signoff_corner, inputs, clock_of, period, faile
     out = os.path.join(arguments.out, f"flat_{corner}")
     try:
         libraries = kit_libraries(signoff_corner, out, arguments.platform)
-        libraries.append(require(os.path.join(arguments.views, "vfu_tile", f"vfu_tile_{corner}.lib"), "tile view"))
-        netlist = require(os.path.join(arguments.views, TOP, f"{TOP}.v"), "top netlist")
-        spef = require(os.path.join(arguments.views, TOP, f"{TOP}_{corner}.spef"), "top parasitics")
+        libraries.append(require(os.path.join(arguments.folders["vfu_tile"], f"vfu_tile_{corner}.lib"), "tile view"))
+        netlist = require(os.path.join(arguments.folders[TOP], f"{TOP}.v"), "top netlist")
+        spef = require(os.path.join(arguments.folders[TOP], f"{TOP}_{corner}.spef"), "top parasitics")
         derates = [line for line in open(arguments.constraints) if re.match(r"\s*set_timing_derate\s", line)]
     except (Miss, OSError) as error:
         failed.append(f"{corner:5s} flat    {error}")
@@ -434,19 +487,24 @@ def show(value, digits=1):
 def main():
     parser = argparse.ArgumentParser(description="the top's hand-off timing views in a wrapper of soc registers, beside sign-off")
     parser.add_argument("--views", required=True, help="folder of the hand-off views, one folder a level")
+    parser.add_argument("--tile-views", help="folder of the tile's views, if not the tile's folder in --views")
     parser.add_argument("--constraints", required=True, help="the top's functional constraints")
     parser.add_argument("--signoff", required=True, help="the top's sign-off folder")
     parser.add_argument("--layout", required=True, help="the top's final DEF, which the sign-off run must have read")
     parser.add_argument("--timer", required=True, help="static timing command that runs a Tcl script")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock-period", type=float, help="period of clk in ps that the constraints must give")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     failed = []
+    arguments.folders = {level: os.path.join(arguments.views, level) for level in LEVELS}
+    if arguments.tile_views:
+        arguments.folders["vfu_tile"] = arguments.tile_views
 
     # every view of both levels
     for level in LEVELS:
-        for path in view_files(arguments.views, level):
+        for path in view_files(arguments.folders[level], level):
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 failed.append(f"view    missing or empty: {path}")
     if failed:
@@ -466,15 +524,24 @@ def main():
 
         sessions = []
         for corner, signoff_corner in CORNERS.items():
-            liberty = os.path.join(arguments.views, TOP, f"{TOP}_{corner}.lib")
+            liberty = os.path.join(arguments.folders[TOP], f"{TOP}_{corner}.lib")
             pins = liberty_cell(liberty, TOP)
             budgets, period, uncertainty = read_budgets(arguments.constraints, pins)
+            if arguments.clock_period is not None and period["clk"] != arguments.clock_period:
+                raise Miss(f"{arguments.constraints} gives clk a period of {period['clk']:g} ps, not {arguments.clock_period:g}")
             seq = sorted(glob.glob(os.path.join(arguments.platform, "lib", "NLDM", f"asap7sc7p5t_SEQ_LVT_{signoff_corner}_nldm_*.lib")))
             if not seq:
                 raise Miss(f"the kit has no sequential LVT Liberty at {signoff_corner}")
             tsv = require(os.path.join(arguments.signoff, "timing", "func", signoff_corner, "sta.tsv"),
                           f"sign-off timing at {signoff_corner}")
             sessions.append((corner, signoff_corner, liberty, pins, budgets, period, uncertainty, seq[0], tsv))
+
+        # the soc reads the delivered constraints without the variable that a grade's build sets
+        delivered = os.path.join(arguments.folders[TOP], f"{TOP}_func.sdc")
+        delivered_period = read_budgets(delivered, sessions[0][3], environment={})[1]["clk"]
+        if delivered_period != sessions[0][5]["clk"]:
+            failed.append(f"sdc     {delivered} clocks clk at {delivered_period:g} ps without the environment, "
+                          f"this check at {sessions[0][5]['clk']:g} ps")
     except (Miss, OSError, KeyError, ValueError) as error:
         print(f"FAIL  input   {type(error).__name__}: {error}")
         print("check_views: failed")
@@ -629,10 +696,12 @@ def main():
             if row["signoff_setup"] is None or row["signoff_hold"] is None:
                 failed.append(f"{corner:5s} {interface:7s} sign-off lists no port slack in {tsv}")
 
-    print(f"views: {arguments.views}; sign-off {report['verdict']} in {arguments.signoff}: setup {setup_slack:+.1f} ps at SS, "
-          f"hold {hold_slack:+.1f} ps at FF")
+    tile_views = f" (tile {arguments.tile_views})" if arguments.tile_views else ""
+    print(f"views: {arguments.views}{tile_views}; sign-off {report['verdict']} in {arguments.signoff}: setup {setup_slack:+.1f} ps "
+          f"at SS, hold {hold_slack:+.1f} ps at FF")
     print(f"arcs and slack in ps; soc registers at the view's insertion with {sessions[0][6]['variation'] * 100:.0f}% early and late, "
-          f"budgets from {arguments.constraints}")
+          f"budgets and the clk period of {sessions[0][5]['clk']:g} ps from {arguments.constraints}")
+    print(f"delivered constraints {delivered}: clk {delivered_period:g} ps without the environment")
     print(f"{'corner':6s} {'interface':9s} {'in':>3s} {'out':>3s} {'budget':>6s} {'setup':>7s} {'hold':>7s} {'clk-q':>7s} "
           f"{'clk-q':>7s} {'slack':>7s} {'slack':>7s} {'signoff':>8s} {'signoff':>8s}")
     print(f"{'':6s} {'':9s} {'':>3s} {'':>3s} {'':>6s} {'arc':>7s} {'arc':>7s} {'late':>7s} {'early':>7s} {'setup':>7s} "

@@ -139,3 +139,86 @@ check-views-eco1:
 	ln -sfn ../vfu_tile $(VIEWS_DIR)/vfu_eco1/vfu_tile
 	python3 scripts/check_views.py --views $(VIEWS_DIR)/vfu_eco1 --constraints constraints/vfu_func.sdc \
 	  --signoff $(ECO1_TOP_SIGNOFF) --layout build/vfu_eco1/final.def --timer "$(STA)" --out $(CHECKS_DIR)/views_eco1
+
+# the same checks on the 1.2 GHz grade, both levels rebuilt from rtl at the grade's period, on its own databases,
+# sign-off runs and views; the tile's rtl is 1.1's and the top's is 1.2's
+GRADE_PERIOD ?= $(grade_period_1200)
+GRADE_TILE_BUILD ?= build/vfu_tile_1200
+GRADE_TOP_BUILD ?= build/vfu_1200
+GRADE_TILE_DESIGN ?= designs/vfu_tile_1200.json
+GRADE_TOP_DESIGN ?= designs/vfu_1200.json
+GRADE_TILE_SIGNOFF ?= build/signoff/vfu_tile_1200
+GRADE_TOP_SIGNOFF ?= build/signoff/vfu_1200
+GRADE_VIEWS ?= $(VIEWS_DIR)/vfu_1200
+GRADE_TILE_VIEWS ?= $(VIEWS_DIR)/vfu_tile_1200/vfu_tile
+GRADE_TILE_NETLIST = $(call latest,$(GRADE_TILE_BUILD)/final.v $(GRADE_TILE_BUILD)/place.v)
+GRADE_TOP_NETLIST = $(call latest,$(GRADE_TOP_BUILD)/final.v $(GRADE_TOP_BUILD)/place.v)
+GRADE_TILE_LAYOUT = $(call latest,$(GRADE_TILE_BUILD)/final.def $(GRADE_TILE_BUILD)/place.def)
+GRADE_TOP_LAYOUT = $(call latest,$(GRADE_TOP_BUILD)/final.def $(GRADE_TOP_BUILD)/place.def)
+grade_design_tile = $(GRADE_TILE_DESIGN)
+grade_design_top = $(GRADE_TOP_DESIGN)
+grade_settings = --settings flow/$(1)/settings.tcl $(addprefix --settings ,$(wildcard flow/$(1)/settings_1200.tcl))
+
+# the functional constraints fall back to 943 ps without the grade's period in the environment, so every check that
+# reads them gets it
+grade_environment = VFU_CLOCK_PERIOD_PS=$(or $(GRADE_PERIOD),$(error no period for the 1.2 GHz grade))
+
+GRADE_OWN_CHECKS := scan-shift-1200-tile scan-shift-1200-top four-state-1200-tile four-state-1200-top \
+  floorplan-targets-1200 flat-timing-1200-tile flat-timing-1200-top clock-skew-1200 check-views-1200
+
+.PHONY: own-checks-1200 $(GRADE_OWN_CHECKS)
+
+own-checks-1200:
+	@failed=""; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(checks_make) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-1200: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-1200: all passed"
+
+scan-shift-1200-tile:
+	python3 scripts/scan_shift.py prepare --level vfu_tile --out $(CHECKS_DIR)/scan_vfu_tile_1200 --top vfu_tile \
+	  --netlist $(GRADE_TILE_NETLIST) --report $(GRADE_TILE_BUILD)/reports/scan_chains.txt --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/scan_vfu_tile_1200/sources.f,scan_shift_tb,$(CHECKS_DIR)/scan_vfu_tile_1200/simulation.log)
+	python3 scripts/scan_shift.py judge --level vfu_tile --out $(CHECKS_DIR)/scan_vfu_tile_1200 \
+	  --log $(CHECKS_DIR)/scan_vfu_tile_1200/simulation.log
+
+scan-shift-1200-top:
+	python3 scripts/scan_shift.py prepare --level vfu --out $(CHECKS_DIR)/scan_vfu_1200 --top vfu \
+	  --netlist $(GRADE_TILE_NETLIST) --netlist $(GRADE_TOP_NETLIST) --report $(GRADE_TOP_BUILD)/reports/scan_chains.txt \
+	  --block vfu_tile=$(GRADE_TILE_BUILD)/reports/scan_chains.txt --model models/fakeram_256x128.v --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/scan_vfu_1200/sources.f,scan_shift_tb,$(CHECKS_DIR)/scan_vfu_1200/simulation.log)
+	python3 scripts/scan_shift.py judge --level vfu --out $(CHECKS_DIR)/scan_vfu_1200 --log $(CHECKS_DIR)/scan_vfu_1200/simulation.log
+
+# the rtl that each level's design description lists
+four-state-1200-tile four-state-1200-top: four-state-1200-%:
+	python3 scripts/four_state.py prepare --level $(level_$*) --out $(CHECKS_DIR)/four_state_$(level_$*)_1200 \
+	  --design $(grade_design_$*) --icg-model $(CHECKS_ICG_MODEL)
+	$(call simulate_threads,$(CHECKS_DIR)/four_state_$(level_$*)_1200/sources.f,four_state_tb,$(CHECKS_DIR)/four_state_$(level_$*)_1200/simulation.log)
+	python3 scripts/four_state.py judge --level $(level_$*) --out $(CHECKS_DIR)/four_state_$(level_$*)_1200 \
+	  --log $(CHECKS_DIR)/four_state_$(level_$*)_1200/simulation.log
+
+floorplan-targets-1200:
+	@status=0; \
+	python3 scripts/check_layout.py $(call grade_settings,vfu_tile) --floorplan $(GRADE_TILE_BUILD)/floorplan.def \
+	  --placed $(GRADE_TILE_LAYOUT) || status=1; \
+	python3 scripts/check_top_floorplan.py $(call grade_settings,vfu) --floorplan $(GRADE_TOP_BUILD)/floorplan.def \
+	  --placed $(GRADE_TOP_LAYOUT) --tile-lef $(GRADE_TILE_BUILD)/abstract/vfu_tile.lef || status=1; \
+	python3 scripts/check_cells.py --tile $(GRADE_TILE_NETLIST) --top $(GRADE_TOP_NETLIST) $(call grade_settings,vfu_tile) || status=1; \
+	exit $$status
+
+flat-timing-1200-tile flat-timing-1200-top: flat-timing-1200-%:
+	$(grade_environment) python3 scripts/flat_timing.py --level $(level_$*) --tile-out $(GRADE_TILE_SIGNOFF) \
+	  --top-out $(GRADE_TOP_SIGNOFF) --clock-period $(GRADE_PERIOD) --timer "$(STA)" --out $(CHECKS_DIR)/flat_$(level_$*)_1200 \
+	  --jobs $(FLAT_JOBS)
+
+clock-skew-1200:
+	$(grade_environment) python3 scripts/clock_skew.py --top-out $(GRADE_TOP_SIGNOFF) --tile-report $(GRADE_TILE_SIGNOFF)/report.json \
+	  --tile-views $(GRADE_TILE_BUILD)/abstract --timer "$(STA)" --out $(CHECKS_DIR)/clock_skew_1200
+
+# the grade's timing views of the top and the tile, beside the top's sign-off run
+check-views-1200:
+	$(grade_environment) python3 scripts/check_views.py --views $(GRADE_VIEWS) --tile-views $(GRADE_TILE_VIEWS) \
+	  --constraints constraints/vfu_func.sdc --clock-period $(GRADE_PERIOD) --signoff $(GRADE_TOP_SIGNOFF) \
+	  --layout $(GRADE_TOP_BUILD)/final.def --timer "$(STA)" --out $(CHECKS_DIR)/views_1200

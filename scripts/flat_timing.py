@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--constraints", default="constraints", help="folder of the levels' constraints by mode")
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--clock-period", type=float, help="period of clk in ps that the functional constraints must give")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
 
@@ -116,15 +117,21 @@ def main():
     for (mode, corner, script, log), (code, text) in zip(sessions, results):
         match = re.search(r"^flat \S+ \S+ setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) registers (\d+) clocked (\d+)$",
                           text, re.M)
-        if code != 0 or not match:
+        period = re.search(r"^period \S+ \S+ clk (\S+)$", text, re.M)
+        if code != 0 or not match or not period:
             print(f"FAIL  {mode:5s} {corner}  the timer ended with {code} and no result; see {log}")
             failed += 1
             continue
         setup_wns, setup_tns, hold_wns, hold_tns = (float(value) for value in match.groups()[:4])
         registers, clocked = int(match.group(5)), int(match.group(6))
+        period = float(period.group(1))
         good = min(setup_wns, hold_wns) >= 0 and clocked == registers
+        # without its variable in the environment the constraints fall back to the first release's period silently
+        wrong_period = mode == "func" and arguments.clock_period is not None and abs(period - arguments.clock_period) > 0.05
+        good = good and not wrong_period
         print(f"{'pass' if good else 'FAIL'}  {mode:5s} {corner}  setup WNS {setup_wns:.1f} TNS {setup_tns:.1f} ps, "
-              f"hold WNS {hold_wns:.1f} TNS {hold_tns:.1f} ps, {clocked} of {registers} registers clocked")
+              f"hold WNS {hold_wns:.1f} TNS {hold_tns:.1f} ps, {clocked} of {registers} registers clocked, clk {period:g} ps"
+              + (f", not the {arguments.clock_period:g} ps asked for" if wrong_period else ""))
         failed += not good
         for group, count, mean in re.findall(r"^arrival \S+ \S+ (\S+) registers (\d+) mean (\S+)$", text, re.M):
             print(f"note  {mode:5s} {corner}  clock arrival at {count} registers of {group}: mean {float(mean):.1f} ps")

@@ -52,6 +52,7 @@ dict for {group times} $groups {
           [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]]
 }
 
+puts [format "period %s clk %.1f" $label [expr {[[get_clocks clk] period] * 1e12}]]
 puts [format "flat %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f registers %d clocked %d" $label \
   $setup_wns $setup_tns $hold_wns $hold_tns $registers $clocked]
 

@@ -177,7 +177,18 @@ ci-top-flow:
 	$(MAKE) LEVEL=vfu place
 	$(MAKE) LEVEL=vfu check-top-layout CHECK_STAGE=place
 
-ci: model-test signoff-function eco1-function ci-flow prove-tile early ci-top-flow
+# the 1.2 GHz grade's tile through global placement, with the same checks and sign-off's early check on its DEF
+ci-grade-flow:
+	$(MAKE) LEVEL=vfu_tile GRADE=1200 gplace ci-gplace-checks
+	signoff run signoff/vfu_tile_1200.toml --early build/vfu_tile_1200/gplace.def -j $(SIGNOFF_JOBS) --out build/ci/vfu_tile_1200_early
+
+.PHONY: ci-grade-flow ci-gplace-checks
+ci-gplace-checks:
+	STAGE=gplace $(call place_and_route,flow/common/ci_checks.tcl,$(BUILD)/logs/ci_checks.log)
+	python3 scripts/check_layout.py --settings flow/vfu_tile/settings.tcl $(if $(GRADE),--settings flow/vfu_tile/settings_$(GRADE).tcl) \
+	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/gplace.def
+
+ci: model-test signoff-function eco1-function ci-flow prove-tile early ci-top-flow ci-grade-flow
 
 # layout picture of a saved stage, drawn by OpenROAD without a display
 picture:
@@ -191,20 +202,65 @@ congestion:
 	  || { tail -n 20 $(BUILD)/logs/congestion.log; exit 1; }
 	test -s $(BUILD)/route_congestion.png && test -s $(BUILD)/reports/route_congestion.csv
 
+# path classes of the 1.1 layouts and of the grade's trial placements (runs/grade-trial.rst); the top's 1.1 parasitics
+# come from a sign-off run of its parasitics check alone. The grade's placements are still those of its trial, since
+# no change after the trial reached the place stage's result
+TRIAL_TILE ?= build/vfu_tile_1200
+TRIAL_TOP ?= build/vfu_1200
+CLASSES_OUT := build/trial_classes
+ESTIMATOR = openroad -no_init -no_splash -threads $(THREADS) -exit
+.PHONY: trial-classes
+trial-classes:
+	signoff run signoff/vfu.toml --only parasitics -j $(SIGNOFF_JOBS) --out build/signoff/trial_vfu_parasitics
+	python3 scripts/path_classes.py --level vfu_tile --netlist build/vfu_tile/final.v --spef build/signoff/vfu_tile/parasitics/SS.spef \
+	  --period 943 --clocks propagated --tighten 110 --timer "$(STA)" --platform $(PLATFORM_DIR) --out $(CLASSES_OUT)/vfu_tile_1.1
+	python3 scripts/path_classes.py --level vfu --netlist build/vfu/final.v --spef build/signoff/trial_vfu_parasitics/parasitics/SS.spef \
+	  --library build/vfu_tile/abstract/vfu_tile_slow.lib --period 943 --clocks propagated --tighten 110 --timer "$(STA)" \
+	  --platform $(PLATFORM_DIR) --out $(CLASSES_OUT)/vfu_1.1
+	python3 scripts/path_classes.py --level vfu_tile --netlist $(TRIAL_TILE)/place.v --placed $(TRIAL_TILE)/place.def \
+	  --estimator "$(ESTIMATOR)" --period 833 --clocks ideal --timer "$(STA)" --platform $(PLATFORM_DIR) --out $(CLASSES_OUT)/vfu_tile_1200_place
+	python3 scripts/path_classes.py --level vfu --netlist $(TRIAL_TOP)/place.v --placed $(TRIAL_TOP)/place.def \
+	  --lef $(TRIAL_TILE)/abstract/vfu_tile.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --library $(TRIAL_TILE)/abstract/vfu_tile_slow.lib --estimator "$(ESTIMATOR)" --period 833 --clocks ideal \
+	  --timer "$(STA)" --platform $(PLATFORM_DIR) --out $(CLASSES_OUT)/vfu_1200_place
+
 # worst setup and hold paths of both levels from the whole sign-off runs, as a run record
 worst-paths:
 	python3 scripts/worst_paths.py --run vfu_tile=build/signoff/vfu_tile --run vfu=build/signoff/vfu \
 	  --label "$(or $(RUN),$$(git rev-parse --short HEAD))" --out runs/worst-paths.rst
 
-# every level to GDS from a clean checkout, the release 1.2 eco on the top's final database, the sign-off command
-# on each (tile first), then the own checks of 1.1 and of the eco
-signoff:
+# the same for the 1.2 GHz grade, from its whole sign-off runs
+worst-paths-1200:
+	python3 scripts/worst_paths.py --run vfu_tile_1200=build/signoff/vfu_tile_1200 --run vfu_1200=build/signoff/vfu_1200 \
+	  --label "$(or $(RUN),$$(git rev-parse --short HEAD))" --out runs/worst-paths-1200.rst
+
+# every level to GDS from a clean checkout, the release 1.2 eco on the top's final database, the 1.2 GHz grade of
+# both levels, the sign-off command on each (tiles first), then the own checks of 1.1, of the eco and of the grade
+# the two releases' layouts build side by side (4 threads for a tile, 8 for a top); the patched 1.2 sources come first,
+# since both chains read them
+.PHONY: signoff-builds build-releases build-grade
+build-releases:
 	$(MAKE) LEVEL=vfu_tile final abstract
 	$(MAKE) LEVEL=vfu final
 	$(MAKE) views
 	$(MAKE) eco1-views
+build-grade:
+	$(MAKE) LEVEL=vfu_tile GRADE=1200 final abstract
+	$(MAKE) LEVEL=vfu GRADE=1200 final
+	$(MAKE) grade-views
+signoff-builds:
+	mkdir -p build
+	$(MAKE) eco1-source
+	$(MAKE) build-releases > build/logs-build-releases.log 2>&1 & releases=$$!; \
+	  $(MAKE) build-grade > build/logs-build-grade.log 2>&1; grade=$$?; wait $$releases; releases=$$?; \
+	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log; test $$releases = 0 -a $$grade = 0
+
+signoff: signoff-builds
 	signoff run signoff/vfu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_tile
 	signoff run signoff/vfu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu
 	signoff run signoff/vfu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_eco1
+	signoff run signoff/vfu_tile_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_tile_1200
+	signoff run signoff/vfu_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_1200
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco1
+	$(MAKE) own-checks-1200

@@ -23,6 +23,10 @@ eco1-source:
 	rm -rf $(ECO1_BUILD)/source.new
 	python3 flow/eco_design.py --design $(ECO1_SOURCE)/designs/vfu.json --root $(ECO1_SOURCE) --out $(ECO1_DESIGN)
 
+# the 1.2 GHz grade's top reads the 1.2 sources from the patched copy
+$(ECO1_SOURCE)/%:
+	$(MAKE) --no-print-directory eco1-source
+
 eco1-synth: eco1-source
 	$(MAKE) --no-print-directory LEVEL=vfu BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_DESIGN) synth
 

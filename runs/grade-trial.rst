@@ -14,8 +14,11 @@ SRAM's typical-only view under a 10% derate, so its figures for paths that touch
 Runs
 ----
 
-grade-t1 is the build of both levels with ``GRADE=1200`` (``VFU_CLOCK_PERIOD_PS=833``) by the flow of commit 1f50db6,
-finished before that commit was made, and kept in ``build/trial_1200``. It went on past placement through the clock
+grade-t1 is the build of both levels with ``GRADE=1200`` (``VFU_CLOCK_PERIOD_PS=833``) from the working tree that
+then became commit 1f50db6, kept at the time in ``build/trial_1200``. A later build of 1f50db6 from a clean checkout,
+and the grade's build from the flow of 0d8b472, placed both levels to the same ``place.def`` (SHA-256 ``9f23d711bdef16a7...``
+for the tile and ``2d531d539a6e819b...`` for the top), so ``make trial-classes`` reads the grade's current placements
+(``build/vfu_tile_1200``, ``build/vfu_1200``) for the trial's tables. It went on past placement through the clock
 tree and routing. Those stages are summarized at the end and are no part of the class tables.
 
 grade-c1 ran ``scripts/path_classes.py`` with OpenSTA (``$(STA)``) on the 1.1 layouts and on grade-t1's
@@ -27,11 +30,11 @@ OpenROAD as ``--estimator``::
         --spef build/signoff/vfu_tile/parasitics/SS.spef
     path_classes.py --level vfu --netlist build/vfu/final.v --period 943 --clocks propagated --tighten 110
         --spef build/signoff/trial_vfu_parasitics/parasitics/SS.spef --library build/vfu_tile/abstract/vfu_tile_slow.lib
-    path_classes.py --level vfu_tile --netlist build/trial_1200/vfu_tile/place.v --period 833 --clocks ideal
-        --placed build/trial_1200/vfu_tile/place.def
-    path_classes.py --level vfu --netlist build/trial_1200/vfu/place.v --period 833 --clocks ideal
-        --placed build/trial_1200/vfu/place.def --lef build/trial_1200/vfu_tile/abstract/vfu_tile.lef
-        --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --library build/trial_1200/vfu_tile/abstract/vfu_tile_slow.lib
+    path_classes.py --level vfu_tile --netlist build/vfu_tile_1200/place.v --period 833 --clocks ideal
+        --placed build/vfu_tile_1200/place.def
+    path_classes.py --level vfu --netlist build/vfu_1200/place.v --period 833 --clocks ideal
+        --placed build/vfu_1200/place.def --lef build/vfu_tile_1200/abstract/vfu_tile.lef
+        --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --library build/vfu_tile_1200/abstract/vfu_tile_slow.lib
 
 The tile's parasitics are those of its last sign-off run (which failed only its rebuilt check), whose input
 ``build/vfu_tile/final.def`` has the same SHA-256 as the layout timed here. The top's come from the sign-off command's

@@ -28,6 +28,35 @@ vfu,setup_slack_ns,0.085304
 vfu,synth_cells,14524
 vfu,timed_endpoints,22848
 vfu,wire_length_um,436086
+vfu_1200,bench_credit_macs_per_cycle,56.008
+vfu_1200,bench_credit_owed_beats,502
+vfu_1200,bench_credit_starved_cycles,0
+vfu_1200,bench_cycles,7131
+vfu_1200,bench_even_owed_beats,0
+vfu_1200,bench_even_starved_cycles,0
+vfu_1200,bench_latency_over_taps,11
+vfu_1200,bench_macs_per_cycle,64
+vfu_1200,bench_pattern_macs_per_cycle,56.004
+vfu_1200,bench_pattern_owed_beats,263
+vfu_1200,bench_pattern_starved_cycles,0
+vfu_1200,bench_stall_macs_per_cycle,64
+vfu_1200,bench_stall_owed_beats,40
+vfu_1200,bench_stall_starved_cycles,0
+vfu_1200,bench_steady_from_ns,816.756
+vfu_1200,bench_steady_to_ns,5721.46
+vfu_1200,cell_area_um2,4103.83
+vfu_1200,core_area_um2,103974
+vfu_1200,die_area_um2,107426
+vfu_1200,excepted_endpoints,188
+vfu_1200,exceptions,22
+vfu_1200,hold_slack_ns,0.00677
+vfu_1200,max_delays_ns,1.776
+vfu_1200,period_ns,0.833
+vfu_1200,power_mw,128.65
+vfu_1200,setup_slack_ns,0.035153
+vfu_1200,synth_cells,14218
+vfu_1200,timed_endpoints,22848
+vfu_1200,wire_length_um,424769
 vfu_eco1,bench_credit_macs_per_cycle,56.008
 vfu_eco1,bench_credit_owed_beats,502
 vfu_eco1,bench_credit_starved_cycles,0
@@ -72,3 +101,18 @@ vfu_tile,setup_slack_ns,0.048089
 vfu_tile,synth_cells,17635
 vfu_tile,timed_endpoints,18698
 vfu_tile,wire_length_um,123440
+vfu_tile_1200,bench_cycles,4113
+vfu_tile_1200,bench_latency_over_taps,7
+vfu_tile_1200,bench_macs_per_cycle,8
+vfu_tile_1200,cell_area_um2,3410.54
+vfu_tile_1200,core_area_um2,5280
+vfu_tile_1200,die_area_um2,5617.79
+vfu_tile_1200,excepted_endpoints,0
+vfu_tile_1200,exceptions,1
+vfu_tile_1200,hold_slack_ns,0.006526
+vfu_tile_1200,period_ns,0.833
+vfu_tile_1200,power_mw,10.632
+vfu_tile_1200,setup_slack_ns,0.04183
+vfu_tile_1200,synth_cells,17643
+vfu_tile_1200,timed_endpoints,18698
+vfu_tile_1200,wire_length_um,121697

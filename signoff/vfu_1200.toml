@@ -128,3 +128,10 @@ built = "build/views/vfu_1200/vfu/vfu_typical.lib"
 [[rebuilt]]
 committed = "views/vfu_1200/vfu_fast.lib"
 built = "build/views/vfu_1200/vfu/vfu_fast.lib"
+
+# the grade has no power target, but its power at the workload is held near what its period explains: release 1.1's
+# 115.4 mW at 943 ps scales to about 128 mW at 833 ps before any SLVT or sizing, and the bound leaves 10% over that
+# for the SLVT and the sizing that the grade's closure adds, so that a later change that costs more power is seen
+[[goal]]
+figure = "power_mw"
+max = 141.0

@@ -56,3 +56,10 @@ built = "build/views/vfu_tile_1200/vfu_tile/vfu_tile.lef"
 [[rebuilt]]
 committed = "views/vfu_tile_1200/vfu_tile_*.lib"
 built = "build/views/vfu_tile_1200/vfu_tile/vfu_tile_*.lib"
+
+# the grade has no power target, but its power at the workload is held near what its period explains: release 1.1's
+# 9.34 mW a tile at 943 ps scales to about 10.6 mW at 833 ps before any SLVT or sizing, and the bound leaves 10% over
+# that for the SLVT and the sizing that the grade's closure adds, so that a later change that costs more power is seen
+[[goal]]
+figure = "power_mw"
+max = 11.7

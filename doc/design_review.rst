@@ -121,3 +121,54 @@ decided by a bench run, which found a different cause from the one first assumed
      - top bench ``stall_drain``: T = 8 with a 40-cycle stall (64.000 MACs per cycle over the next 2,048 cycles),
        ``res_ready`` low one cycle in eight (56.004 before and 56.008 after the 512 credits are spent), and stalls
        of 14 to 29 cycles, one of which leaves exactly two ops stored
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade (833 ps, release 1.3) was reviewed against the requirements and the plan before its
+trial, with the budgets worked at 833 ps. Each finding is a case that failed in the plan as first written, and each
+is covered by a run of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port budgets pass sign-off but fail the timing-view check. In 1.1 the views' port slack at SS sat 30 to 34 ps
+       below sign-off's (op +53.2 against +86.8, sample +65.6 against +95.4, result +54.3 against +85.3 ps), so at
+       833 ps sign-off needs 23, 15 and 25 ps back and the views 57, 44 and 56 ps. Skewing a port register later
+       than the latest register moves the views' reference later still (1.1's rel-2 lost 18.4 ps on op so).
+     - high
+     - Every round is judged on the views' port figures too. Port paths aim at about +35 ps at sign-off: the
+       grade's top repairs to a 40 ps setup margin, and hold repair may not take a path below 40 ps (grade-r1).
+       No clock skew is used: no port or tile register is clocked later than the latest register.
+     - the timing-view check on the grade's views (``make check-views-1200``) in the release run rel-10, and the
+       clock-arrival check at the grade's port registers and tile pins (``runs/grade-closure.rst``)
+   * - G2
+     - The trial's fixed path classes miss the worst ones: the tile multiplier's final adder (+45.6 ps routed in
+       1.1, about -64 ps at 833 ps) is in no listed class, nor are the top's sample store (+62.2 placed) and the op
+       buffer's read pointer to ``op_ready`` (+70.8).
+     - medium
+     - Classes are built from every 1.1 endpoint under 110 ps of setup slack, grouped by start and end, with an
+       ``other`` class that must stay empty.
+     - run grade-c1, the class tables of ``runs/grade-trial.rst`` (154 tile and 206 top endpoints, ``other`` empty)
+   * - G3
+     - Routing entry at -5% wastes attempts: 1.1's tile went from +52.8 ps placed to +42.9 routed and +48.1 at
+       sign-off, so a tile admitted at -40 ps would end near -50 ps.
+     - medium
+     - Detailed routing only with no overflow, a placed worst slack of at least +10 ps at the tile and the views'
+       offset on the top's port paths.
+     - the closure rounds' records with placed against routed figures (grade-t1, grade-r1,
+       ``runs/grade-closure.rst``)
+   * - G4
+     - The drop-in note hides the higher current: 115.4 mW at 943 ps scales to about 128 mW (183 mA, +11%) at
+       833 ps before SLVT and sizing, on the same 39 feed points per rail.
+     - low
+     - The integration notes give the grade's power, supply current and static drop beside 1.1's
+       (``doc/integration.rst``, Power), and the grade's configurations bound its power at the workload.
+     - the grade's power and IR checks in the release run rel-10

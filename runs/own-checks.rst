@@ -85,3 +85,64 @@ rel-5's, no input needed more than its arc (at most 0.0 ps over it at SS and FF,
 own check passed again.
 
 The floorplan, cell and bench-figure items repeat the figures of the README's table.
+
+The 1.2 GHz grade
+-----------------
+
+``make own-checks-1200`` runs the same checks on the grade's layouts, its sign-off folders and its views, with
+``VFU_CLOCK_PERIOD_PS=833`` for every check that reads the functional constraints. Run grade-o1 ran it on this
+session's build of the grade (the layouts of grade-s3 and grade-s4, working tree at 4d79a59), after those sign-off
+runs, and every check passed, in 5 min 42 s:
+
+* scan shift: the tile's four chains of 912 flip-flops and the top's eight chains (7,296 four times, then 1,493,
+  1,492, 1,493 and 69 on ``ring_clk``) each shifted 128 random bits with no wrong or unknown bit.
+* four-state: ``res_valid`` of the tile known in 129 of 129 cycles; ``op_ready``, ``smp_ready``, ``res_valid`` and
+  ``res_tag`` of the top in 480 of 480 and ``ring_out`` in 43 of 43 ring cycles, on the RTL that each grade level's
+  design description lists (the tile's from ``rtl/``, the top's from the release 1.2 copy).
+* floorplan and cells: every tile and top floorplan item of 1.1, with the tile's settings followed by the grade's;
+  the register file's box 25.2% of the tile and 5.8 um from the multipliers, 1,536 of 1,536 of its flip-flops
+  gated; SLVT on 387 of 21,642 tile cells (1.8%) and 3,250 of 32,670 top cells without fill (9.9%), limit 28%.
+* flat timing, functional mode at 833 ps and shift mode at 100 MHz:
+
+  =====  ======  ===========  ==========  ==================
+  mode   corner  setup WNS    hold WNS    registers clocked
+  =====  ======  ===========  ==========  ==================
+  func   SS      +41.9 ps     +20.6 ps    33,740 of 33,740
+  shift  SS      +805.4 ps    +20.6 ps    33,740 of 33,740
+  func   FF      +169.5 ps    +3.9 ps     33,740 of 33,740
+  shift  FF      +871.6 ps    +3.9 ps     33,740 of 33,740
+  =====  ======  ===========  ==========  ==================
+
+  The tile alone gives +41.8 ps setup at SS and +6.5 ps hold at FF; flat hold inside the column is 2.6 ps worse than
+  the tile alone, within the 4 to 6 ps that the flow's hold margin leaves for it.
+* clock arrival at SS: the top's 4,480 register clock pins at 545.6 to 583.6 ps, the SRAMs at 508.5 to 583.8 ps and the
+  tile pins at 338.5 to 360.3 ps, which with the tile's own 217.0 ps puts the tiles' registers at 555.5 to 577.3 ps,
+  none after the top's latest register. At FF: registers 331.6 to 354.8, SRAMs 313.5 to 355.0, tile registers 330.9
+  to 353.8 ps.
+* timing views inside SoC registers at 833 ps, every item passing (ps; slack of the views against sign-off's)::
+
+      corner interface  budget  setup arc  hold arc  slack setup  slack hold  sign-off setup  sign-off hold
+      slow   op         380      -228.4     395.5       49.7         91.3         85.4           91.5
+      slow   sample     470      -282.9     456.2       14.2         55.9         35.2           45.4
+      slow   result     425      -232.0     431.6        8.4         49.7         35.3           71.5
+      fast   op         380      -153.1     253.9      210.6         40.1        227.5           40.8
+      fast   sample     470      -179.3     288.8      146.8         23.3        161.1           14.3
+      fast   result     425      -158.0     266.4      170.5         15.3        184.3           36.8
+
+  The views' insertion of ``clk`` is 574.9 ps at SS and 350.0 ps at FF, 8.9 and 7.9 ps after the sign-off mean
+  register arrival (566.0 and 342.1 ps). Port by port, the views read input setup a median of 24.5 ps (SS) below
+  sign-off, and output setup 12.5 ps above. The delivered constraints (``vfu_func.sdc`` of the grade's views) clock
+  ``clk`` at 833 ps when read without the variable. On the views' own parasitics no input needs more hold than its
+  arc (at most 0.0 ps over it at SS and FF).
+
+What is new in these checks was seen to fail on bad input, on the same build:
+
+* flat timing with ``--clock-period 833`` but without ``VFU_CLOCK_PERIOD_PS`` in the environment: the constraints
+  fell back to 943 ps, and both functional items failed ("clk 943 ps, not the 833 ps asked for"; 2 failed, exit 1).
+* the view check without the variable: "constraints/vfu_func.sdc gives clk a period of 943 ps, not 833" (exit 1).
+* the view check on a copy of the grade's views whose delivered ``vfu_func.sdc`` set ``core_period`` to 943: "clocks
+  clk at 943 ps without the environment, this check at 833 ps" (1 failed, exit 1).
+* the constraints reader on copies of ``constraints/vfu_func.sdc``: without the default ``set core_period 943`` and
+  without the variable it stops with "$core_period is not set to a number before it is used"; with the override
+  written as ``[expr ...]`` it stops on the unparsed line; with ``VFU_CLOCK_PERIOD_PS=8x3`` it stops with "not a
+  number".

@@ -114,17 +114,17 @@ top     shift  setup   +805.9     +848.6     +871.4     0
 top     shift  hold    +21.8      +13.7      +7.7       0
 ======  =====  ======  =========  =========  =========  =========
 
-==========================  ==================  ==================
-figure                      tile                top
-==========================  ==================  ==================
+==========================  ===================  ======================================
+figure                      tile                 top
+==========================  ===================  ======================================
 static drop                 0.256% (limit 0.6%)  0.99% (limit 2.4%)
-DRC                         0 violations        0 violations
-LVS                         clean               clean
-power at the workload, TT   9.34 mW             115.4 mW (107.2 mW in tiles and SRAMs)
-die area                    5,617.8 um2         107,425.8 um2
-clock latency at SS         214.6 ps            537.7 ps
-clock skew at SS            39.1 ps             45.1 ps
-==========================  ==================  ==================
+DRC                         0 violations         0 violations
+LVS                         clean                clean
+power at the workload, TT   9.34 mW              115.4 mW (107.2 mW in tiles and SRAMs)
+die area                    5,617.8 um2          107,425.8 um2
+clock latency at SS         214.6 ps             537.7 ps
+clock skew at SS            39.1 ps              45.1 ps
+==========================  ===================  ======================================
 
 The top's setup at SS is +85.3 ps, on the path from the ``res_ready`` port into the result buffer's output register
 (``runs/worst-paths.rst``); rel-2 and rel-4 had +37.8 ps on the ``op_valid`` port, whose input delay then counted

@@ -58,4 +58,14 @@ eco1-s4     top     sign-off   --       --        --       --         --     -- 
 eco1-s5     top     sign-off   +85.4    0.0       +7.7     0          0      4136.0  7d80912, all but levels pass, recorded
 rel-8       all     sign-off   +85.4    0.0       +7.7     0          0      4136.0  e0a9de1, SIGNOFF PASS on all three under --release
 rel-9       all     sign-off   +85.4    0.0       +7.7     0          0      4136.0  08c2030, SIGNOFF PASS on all three, ``release-1.rst``
+grade-c1    both    classes    --       --        --       --         --     --      before 1ab07ac, ``grade-trial.rst``
+grade-t1    tile    route      +36.1    0.0       +6.2     0          0      3432.8  before 1f50db6, ``grade-trial.rst``
+grade-t1    top     route      +8.2     0.0       +4.8     0          0      4454.9  before 1f50db6, ``grade-trial.rst``
+grade-s1    top     sign-off   +12.1    --        --       --         --     --      1f50db6's layout, slack only, ``grade-closure.rst``
+grade-r1    top     route      +32.3    0.0       +6.9     0          0      4435.9  before 0d8b472, ``grade-closure.rst``
+grade-s2    top     sign-off   +35.2    --        +6.8     --         --     --      before 0d8b472, slack only, ``grade-closure.rst``
+rel8-b      all     GDS        --       --        --       --         --     --      e0a9de1 rebuilt, DEFs equal rel-8's, ``release-1.rst``
+grade-s3    tile    sign-off   +41.8    0.0       +6.5     0          0      3410.5  0d8b472's flow, SIGNOFF PASS, recorded in ab8f8bb
+grade-s4    top     sign-off   +35.2    0.0       +6.8     0          0      4103.8  0d8b472's flow, SIGNOFF PASS, recorded in ab8f8bb
+grade-o1    both    own        +41.9    0.0       +3.9     --         --     --      grade-s3/s4's build, every own check passes, ``own-checks.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -57,16 +57,16 @@ The views are written from the layout flow's extraction (76.17 pF in all nets of
 its own (72.19 pF). With sign-off's ``parasitics/SS.spef`` and ``FF.spef`` of rel-6 linked in place of the views'
 own, the check's flat session gives the hold time that each input needs on sign-off's parasitics:
 
-=========  ======  ========  ========  =========  =========
-interface  inputs  SS most   SS median FF most    FF median
-=========  ======  ========  ========  =========  =========
-op         49      6.5       4.7       5.2        4.3
-sample     133     7.3       4.3       5.4        3.7
-result     1       5.3       5.3       5.3        5.3
-ring       8       2.9       1.6       1.7        1.0
-scan       8       11.2      7.1       8.6        5.6
-reset      2       3.6       2.2       3.3        2.0
-=========  ======  ========  ========  =========  =========
+=========  ======  ========  =========  =========  =========
+interface  inputs  SS most   SS median  FF most    FF median
+=========  ======  ========  =========  =========  =========
+op         49      6.5       4.7        5.2        4.3
+sample     133     7.3       4.3        5.4        3.7
+result     1       5.3       5.3        5.3        5.3
+ring       8       2.9       1.6        1.7        1.0
+scan       8       11.2      7.1        8.6        5.6
+reset      2       3.6       2.2        3.3        2.0
+=========  ======  ========  =========  =========  =========
 
 Flat hold time less the view's arc, in ps. On ``op_data[0]`` at FF the same flat session gives 219.8 ps on sign-off's
 parasitics against 215.3 ps on the views' own.

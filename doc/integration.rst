@@ -97,6 +97,36 @@ The tiles, the pins, the outline and the clock tree are those of 1.1, so the vie
 figures of 1.1 on the build of rel-8 (op setup +53.2 ps at SS, result hold +12.7 ps at FF). The other margins in
 this document were measured on release 1.1 only.
 
+Views of the 1.2 GHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 1.2 GHz grade is a second implementation of both levels, with release 1.2's function, closed at 833 ps
+(``doc/release.rst``, Release 1.3; ``runs/grade-closure.rst``). It drops into the place of the 1.1 and 1.2 top:
+its outline, pins, pin order and power grid are those of 1.1, and ``make grade-views`` writes its views into
+``build/views/vfu_1200/vfu/`` and ``build/views/vfu_tile_1200/vfu_tile/``, with the file names of the table above.
+
+* The LEFs are 1.1's. The grade's top LEF equals ``views/vfu.lef`` and its tile LEF ``views/vfu_tile.lef`` byte for
+  byte, and the grade's sign-off holds both so.
+* The timing views differ, and an SoC that uses the grade takes the grade's: ``views/vfu_1200/vfu_slow.lib``,
+  ``vfu_typical.lib`` and ``vfu_fast.lib`` for the top and ``views/vfu_tile_1200/`` for the tile, held equal to the
+  built ones by ``[[rebuilt]]`` in ``signoff/vfu_1200.toml`` and ``signoff/vfu_tile_1200.toml``. The arcs are those
+  of a new layout at 833 ps; the port budgets of the specification are unchanged in absolute time.
+* The delivered ``vfu_func.sdc`` of the grade clocks ``clk`` at 833 ps. The project's constraints set the period in
+  one variable, ``core_period``, which the build may override from ``VFU_CLOCK_PERIOD_PS``; the delivered file sets
+  that variable to the grade's period but still takes the override, so an SoC flow that sets
+  ``VFU_CLOCK_PERIOD_PS`` for itself changes the macro's period too. The same holds for the delivered constraints of
+  1.1 and 1.2, rebuilt from this form with 943 ps.
+* The GDS, netlists and parasitics are the grade's own, from ``build/views/vfu_1200/vfu/``; the GDS merges the
+  grade's tile.
+* The power and supply current are higher (Power, below).
+
+The timing-view check on the grade's views (``make check-views-1200``) passes, with less room than on 1.1's: op
+setup +49.7 ps, sample setup +14.2 ps and result setup +8.4 ps at SS, and result hold +15.3 ps at FF (grade-o1,
+``runs/own-checks.rst``). The grade's views put the SoC's reference 8.9 ps (SS) and 7.9 ps (FF) after the mean
+register arrival of sign-off, against 20.9 ps and 18.9 ps in 1.1, since no tile clock pin or port register is
+clocked after the top's latest register. The margins that the views leave against sign-off's own parasitics (below)
+were measured on 1.1 only.
+
 Timing view check
 ^^^^^^^^^^^^^^^^^
 
@@ -291,6 +321,48 @@ VSS   0.986% (6.90 mV)  0.227% (1.59 mV)  1.21%
 ====  ================  ================  =====
 
 The limit of 3% is shared as 2.4% for the top and 0.6% inside a tile, and the drops of the two levels add.
+
+The 1.2 GHz grade
+^^^^^^^^^^^^^^^^^
+
+The grade runs the same workload in 833 ps cycles, so the SoC's supply sees more current through the same 39 feed
+points a rail. At TT (0.70 V), from the grade's sign-off runs grade-s4 and grade-s3 beside 1.1's, whose figures the
+release run rel-10 repeated:
+
+=====================================  ====================  ====================  ========
+figure                                 1.1 at 943 ps         grade at 833 ps       change
+=====================================  ====================  ====================  ========
+macro, power at the workload           115.4 mW              128.65 mW             +11.5%
+macro, current in VDD and out of VSS   164.9 mA              183.8 mA              +11.5%
+macro, mean current a feed point       4.23 mA               4.71 mA               +11.5%
+tile, power at the workload            9.34 mW               10.63 mW              +13.9%
+tile, current                          13.3 mA               15.2 mA               +13.9%
+energy of the top bench's workload     774.6 nJ              764.3 nJ              -1.3%
+energy of the tile bench's workload    36.36 nJ              36.58 nJ              +0.6%
+leakage of the top's own cells         0.705 mW              0.732 mW              +3.8%
+=====================================  ====================  ====================  ========
+
+The increase is the clock frequency, 943/833 = 1.132, acting on the same switching per workload: the energy of a
+workload is within 1.3% of 1.1's at the top and 0.6% at a tile. At a tile the clock tree takes 1.54 mW against
+1.32 mW (+16.8%), 3.6 points over the frequency, and the rest of the tile scales with it; its cell area is 0.4% smaller
+and its SLVT share the same (1.8%), so sizing and threshold voltage add nothing measurable. Of the top's 13.2 mW more, the
+eight tiles take 10.4 mW, the top's own cells 1.0 mW (8.23 to 9.19 mW, +11.6%) and the SRAMs' Liberty power at the
+workload's access rate 1.9 mW (15.0 to 16.9 mW for the five, +12.6%). The specification's 3.5 mW a SRAM, which the
+sign-off command adds to that, does not scale with the clock, so the macro's total rises by 11.5%, less than the
+frequency. The top's SLVT share went from 3.3% to 9.9% of its cells, which raises the top's leakage by 0.03 mW,
+about 0.02% of the total. The figures are the sign-off command's, from activity without glitches.
+
+The grade's static drop, with the same feed points:
+
+====  ================  ================  ======
+rail  top (grade-s4)    tile (grade-s3)   sum
+====  ================  ================  ======
+VDD   1.188% (8.32 mV)  0.297% (2.08 mV)  1.485%
+VSS   1.029% (7.20 mV)  0.286% (2.00 mV)  1.315%
+====  ================  ================  ======
+
+Each level stays inside its share (2.4% and 0.6%), and the sum inside 3%. A supply grid that feeds the straps at
+fewer points or farther apart than the 50 um bumps assumed here raises the drop by more than it does for 1.1.
 
 Test
 ----

@@ -1,3 +1,98 @@
+Release 1.3
+===========
+
+Release 1.3 of the Wattlebird-VFU hard macro is commit ab8f8bb, tagged ``v1.3``. It adds a 1.2 GHz speed grade of
+the macro: both levels implemented again from RTL with release 1.2's function and closed at 833 ps, as a drop-in
+replacement for the 1.1 and 1.2 top. One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
+build folder (run rel-10, 119 minutes) built the 1.1 levels, the release 1.2 ECO and the grade's two
+levels, wrote the views of all three releases, ran the sign-off command with its release bars on all five
+configurations and then the project's own checks of each release.
+
+The grade
+---------
+
+* Core clock ``clk`` at 833 ps at SS, 0.63 V, 100 C, with 5% OCV, 28 ps of setup and 8 ps of hold uncertainty, hold
+  at FF; scan shift and ``ring_clk`` stay at 100 MHz. Every other target of the specification holds as for 1.1, the
+  port budgets included, in absolute time.
+* The tile is built from ``rtl/`` and the top from the release 1.2 sources (``eco/eco1`` applied to a copy), so the
+  grade has release 1.2's function. No RTL was changed for it.
+* The constraints are 1.1's with the functional period in one variable, ``core_period``, which the grade's build
+  sets to 833 ps from ``VFU_CLOCK_PERIOD_PS``; no exception was added.
+* The grade keeps the 1.1 floorplans. Its top LEF equals ``views/vfu.lef`` and its tile LEF ``views/vfu_tile.lef``
+  byte for byte; the tile's outline, place in the column and pins are unchanged.
+* The closure took one round at the top (``runs/grade-closure.rst``): its repairs aim at 40 ps of setup, and hold
+  repair may not take a setup path below 40 ps, so that the port paths keep the room that the timing views need
+  (``flow/vfu/settings_1200.tcl``). The tile needed none after its trial at 833 ps.
+* ``signoff/vfu_tile_1200.toml`` and ``signoff/vfu_1200.toml`` include the levels' locked limits, give ``clk`` 833 ps
+  in their design descriptions, hold the LEFs and the grade's committed timing views equal to the built ones, and
+  bound each level's power at the workload to 10% over its 833 ps scaling of 1.1's.
+
+Releases 1.1 and 1.2 are unchanged: ``make signoff`` rebuilds their final DEFs byte for byte (the same SHA-256 as a
+build of e0a9de1, the commit of release 1.2), and their timing views, LEFs, netlists and parasitics equal those of
+e0a9de1. Their GDS files differ only in the date records, and their delivered functional constraints now set the
+period in the variable (943 ps) where 1.2 wrote the number.
+
+Verdicts
+--------
+
+=============  ==========================================================================================
+configuration  verdict of ``signoff run --release`` (rel-10)
+=============  ==========================================================================================
+vfu_tile       SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+vfu            SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+vfu_eco1       SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+vfu_tile_1200  SIGNOFF PASS vfu_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+vfu_1200       SIGNOFF PASS vfu_1200: 31 passed; not applicable: frozen, antenna, faults
+=============  ==========================================================================================
+
+``vfu`` is the release 1.1 top and ``vfu_eco1`` the release 1.2 top, both rebuilt unchanged; ``vfu_tile_1200`` and
+``vfu_1200`` are the grade.
+
+Figures of the grade
+--------------------
+
+From the whole sign-off runs grade-s3 and grade-s4, to whose recorded figures rel-10's record check held its own, and
+the own checks of grade-o1 and rel-10:
+
+==================================  ===============================  ===============================
+figure                              vfu_tile_1200                    vfu_1200
+==================================  ===============================  ===============================
+setup at SS, 833 ps, 5% OCV         +41.8 ps                         +35.2 ps
+hold at FF                          +6.5 ps                          +6.8 ps
+flat setup at SS, hold at FF        --                               +41.9 ps, +3.9 ps
+views inside SoC registers          --                               result setup +8.4 ps at SS,
+                                                                     ring hold +13.3 ps at FF
+static drop                         0.297% (limit 0.6%)              1.19% (limit 2.4%)
+DRC, LVS                            clean                            clean
+power at the workload, TT           10.63 mW (1.1: 9.34 mW)          128.65 mW (1.1: 115.4 mW)
+supply current, each rail           15.2 mA (1.1: 13.3 mA)           183.8 mA (1.1: 164.9 mA)
+SLVT share of cells                 1.8%                             9.9%
+cells (routed, without fill)        21,642                           32,670
+throughput, latency                 8 MACs per cycle, T + 7          64 MACs per cycle, T + 11
+==================================  ===============================  ===============================
+
+The worst paths at 833 ps are the tile multiplier's final adder (lane 7, ``partial_carry[6]`` to ``product[30]``)
+and, at the top, ``smp_valid`` into the sample buffer's head gate, with ``res_ready`` into the result buffer at
++35.3 ps (``runs/worst-paths-1200.rst``).
+
+Views
+-----
+
+The grade delivers its own timing views, GDS, netlists and parasitics, and 1.1's LEFs (``doc/integration.rst``,
+Views of the 1.2 GHz grade). The committed timing views are ``views/vfu_1200/`` and ``views/vfu_tile_1200/``;
+``make grade-views`` writes every view into ``build/views/vfu_1200/vfu/`` and ``build/views/vfu_tile_1200/vfu_tile/``.
+
+Known limitations
+-----------------
+
+Those of release 1.2 stand for the grade too. In addition:
+
+* The grade's margins are thinner than 1.1's: flat hold at FF is +3.9 ps inside the tile column (1.1: +7.7 ps), and
+  the timing-view check passes result setup with +8.4 ps and sample setup with +14.2 ps at SS (1.1: +53.2 ps on its
+  worst port).
+* The views' margins against sign-off's own parasitics (``runs/views-flat.rst``) were measured on 1.1 only.
+* The grade takes 11.5% more power and supply current than 1.1 at the workload (``doc/integration.rst``, Power).
+
 Release 1.2
 ===========
 

@@ -18,6 +18,7 @@ rel-6       c147dea      ``--release``         95 min      tile PASS, top PASS, 
 rel-7       3ccb540      none                  105 min     tile PASS, top PASS, every own check passes
 rel-8       e0a9de1      ``--release``         65 min      tile PASS, top PASS, ECO PASS, every own check passes
 rel-9       08c2030      none                  72 min      tile PASS, top PASS, ECO PASS, every own check passes
+rel-10      ab8f8bb      ``--release``         119 min     all five PASS, every own check of three releases passes
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -94,6 +95,36 @@ the ECO's timing-view check included. Its verdict lines::
     SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
     SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+
+rel8-b is a build of e0a9de1, the commit of release 1.2, from a clean worktree on this session's machine (``make
+LEVEL=vfu_tile final abstract``, ``make LEVEL=vfu final``, ``make views``, ``make eco1-views``), made to compare
+release 1.3's build of the 1.1 and 1.2 layouts with release 1.2's. Its final DEFs have the same SHA-256 as those of
+this session's working build and of rel-10: ``9b5e4e134b9dc395...`` (``vfu_tile``), ``f6eabdea8ed1476e...``
+(``vfu``) and ``1845042212caf263...`` (``vfu_eco1``). Its timing views, parasitics, netlists and LEFs equal those of
+the working build byte for byte. Its GDS files differ from the working build's only in the date fields of the library and structure
+headers (108 records at the tile, 167 at the top; every other GDS record equal), and its delivered functional
+constraints write 943 where the later ones set ``core_period`` to 943 and allow the grade's override.
+
+rel-10 is the run of release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of ab8f8bb with an empty
+build folder, started at 19:35. From that commit ``make signoff`` builds the two releases' layouts and the 1.2 GHz
+grade's side by side (``build/logs-build-releases.log`` and ``build/logs-build-grade.log``), writes the views of
+all three, runs the sign-off command on the five configurations one after another and ends with the own checks of
+1.1, of the ECO and of the grade. The builds took about 7 minutes and the sign-off runs and own checks the rest. Its final
+DEFs of ``vfu_tile``, ``vfu`` and ``vfu_eco1`` equal rel8-b's, and those of ``vfu_tile_1200`` and ``vfu_1200``
+(``e7d0e202a34c1601...``, ``5796e7b1c551d230...``) equal those of grade-s3 and grade-s4. The record check held 15
+figures of each tile and 29 of each top to ``runs/signoff.csv`` (rel-5's, eco1-s5's and the grade's grade-s3 and
+grade-s4), and the grade's power goals held (10.632 mW against at most 11.7, 128.65 mW against at most 141). The own
+checks of every release passed every item, with the grade's flat hold +3.9 ps at FF and its views' result setup
++8.4 ps at SS, as in grade-o1. Its verdict lines::
+
+    SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS vfu_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_1200: 31 passed; not applicable: frozen, antenna, faults
+
+Beside rel-10, a CI run of 2d018a8 (``.ci/run`` with an empty ``HOME`` in a fresh clone, the grade's tile through
+global placement included) passed in 8.2 minutes before rel-10 started.
 
 Figures
 -------

@@ -68,4 +68,5 @@ rel8-b      all     GDS        --       --        --       --         --     -- 
 grade-s3    tile    sign-off   +41.8    0.0       +6.5     0          0      3410.5  0d8b472's flow, SIGNOFF PASS, recorded in ab8f8bb
 grade-s4    top     sign-off   +35.2    0.0       +6.8     0          0      4103.8  0d8b472's flow, SIGNOFF PASS, recorded in ab8f8bb
 grade-o1    both    own        +41.9    0.0       +3.9     --         --     --      grade-s3/s4's build, every own check passes, ``own-checks.rst``
+rel-10      all     sign-off   +35.2    0.0       +6.5     0          0      --      ab8f8bb, SIGNOFF PASS on all five under --release
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -1,13 +1,23 @@
 # Wattlebird-VFU
 
 Wattlebird-VFU is the vector FIR window-and-tap unit of a DSP core, built as an ASAP7 hard macro for 943 ps
-(1.06 GHz) at SS, 0.63 V, 100 C. Eight identical tiles, each a hardened partition with a 12-entry vector register
-file, eight 16x16 multipliers and two banks of 40-bit accumulators, sit in one column. The top holds the op and
-sample ports, five 256x128 SRAMs (coefficients, two input buffers, two output buffers), the spine that feeds the
+(1.06 GHz) at SS, 0.63 V, 100 C, with a speed grade for 833 ps (1.2 GHz). Eight identical tiles, each a hardened
+partition with a 12-entry vector register file, eight 16x16 multipliers and two banks of 40-bit accumulators, sit in
+one column. The top holds the op and sample ports, five 256x128 SRAMs (coefficients, two input buffers, two output buffers), the spine that feeds the
 column and the result collector. Together they perform 64 multiply-accumulates per cycle with results bit-exact
 against the Python model in `model/`.
 
 <img src="runs/vfu_final.png" alt="routed top: tile column, north SRAM row, output SRAMs on the east edge, M8 and M9 straps" width="120"> <img src="runs/vfu_tile_final.png" alt="routed tile: register file on the west, multipliers and accumulators to the east" width="320">
+
+The 1.2 GHz grade, top and tile: <img src="runs/vfu_1200_final.png" alt="routed grade top, the same floorplan as 1.1" width="120"> <img src="runs/vfu_tile_1200_final.png" alt="routed grade tile, the same floorplan as 1.1" width="320">
+
+Release 1.3 (commit ab8f8bb, tag `v1.3`) adds a 1.2 GHz speed grade of the same macro: both levels implemented
+again from RTL with release 1.2's function, closed at 833 ps, and dropped into the 1.1 top's outline, pins and power
+grid (`vfu_tile_1200`, `vfu_1200`). One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build
+folder (run rel-10, 119 minutes) built all five configurations, gave SIGNOFF PASS on `vfu_tile`, `vfu`,
+`vfu_eco1`, `vfu_tile_1200` and `vfu_1200`, and every own check of the three releases passed. The grade needed no RTL
+change and one closure round at the top (`runs/grade-closure.rst`, `doc/release.rst`); the 1.1 and 1.2 layouts are
+rebuilt byte for byte.
 
 Release 1.2 (commit e0a9de1, tag `v1.2`) adds filler beats to the sample port as a functional ECO on the final
 database of the release 1.1 top, and is signed off: one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
@@ -28,36 +38,40 @@ failed (`doc/release.rst`). The figures below and the pictures come from rel-5 u
 
 ## Targets and results
 
-| target | specification | measured (rel-5) | source |
-|---|---|---|---|
-| core clock, tile | 943 ps at SS, 5% OCV | setup +48.1 ps at SS, hold +8.0 ps at FF | sign-off |
-| core clock, top | 943 ps at SS, 5% OCV | setup +85.3 ps at SS, hold +7.7 ps at FF | sign-off |
-| flat timing, whole macro | -- | setup +48.1 ps at SS, hold +7.7 ps at FF in both modes | own checks |
-| top's views inside SoC registers | -- | op setup +53.2 ps at SS, result hold +12.7 ps at FF | own checks (`make check-views`) |
-| throughput | 64 MACs per cycle | 64.000 (top bench `workload`); after a 40-cycle stall 64.000 | sign-off bench check |
-| rate with `res_ready` low one cycle in eight | the port's acceptance rate | 56.004 MACs per cycle (56.0 accepted) | top bench `stall_drain` |
-| latency, top | at most T + 14 | T + 11 | top bench `workload` |
-| latency, tile | at most T + 8 | T + 7 | tile bench `workload` |
-| tile outline | about 2:1, 52%; die at most 5,618.0 um2 | die 105.084 x 53.460 um (5,617.8 um2), core 102.924 x 51.300 um, 52.2% | sign-off goal |
-| top outline | about 1:4, 52%; die at most 107,426.0 um2 | die 169.452 x 633.960 um (107,425.8 um2), core 165.132 x 629.640 um (1:3.81), 52.1% | sign-off goal |
-| tile channels | at most 12 um | 11.34 um | own checks |
-| SLVT share | at most 28% of cells | tile 1.8%, top 3.3% | own checks |
-| register file | 90% of flops gated, box within 30% of the tile | 100% gated, 25.2%, 3.0 um from the multipliers | own checks |
-| cells | about 27,000 per tile | 17,635 at synthesis (E = 12) | `runs/tile-entries.rst` |
-| static IR drop | 2.4% top, 0.6% tile | top 0.99%, tile 0.256% | sign-off |
-| DRC, LVS | clean | clean at both levels (DRC on the command's sampled windows) | sign-off |
-| power, workload | -- | top 115.4 mW (107.2 mW in tiles and SRAMs), tile 9.34 mW | sign-off |
-| release 1.2 top (`vfu_eco1`) | 943 ps at SS, 5% OCV, same limits | setup +85.4 ps at SS, hold +7.7 ps at FF, drop 0.99%, 115.4 mW, DRC and LVS clean (rel-8) | sign-off |
-| release 1.2 ECO | frozen ports, pins, outline, clock tree, placement | 2 cells added, 1 removed, 0 resized, 0 moved, 9 nets rerouted, each within its goal (rel-8) | sign-off frozen check and goals |
+Release 1.1 and 1.2 at 943 ps, and the 1.2 GHz grade of release 1.3 at 833 ps. Every grade figure names its run;
+rel-10 repeated each one from a fresh clone (`runs/release-1.rst`).
+
+| target | specification | release 1.1 at 943 ps (rel-5) | 1.2 GHz grade at 833 ps | source |
+|---|---|---|---|---|
+| core clock, tile | 943 ps (grade 833 ps) at SS, 5% OCV | setup +48.1 ps at SS, hold +8.0 ps at FF | setup +41.8 ps, hold +6.5 ps (grade-s3) | sign-off |
+| core clock, top | 943 ps (grade 833 ps) at SS, 5% OCV | setup +85.3 ps at SS, hold +7.7 ps at FF | setup +35.2 ps, hold +6.8 ps (grade-s4) | sign-off |
+| flat timing, whole macro | -- | setup +48.1 ps at SS, hold +7.7 ps at FF in both modes | setup +41.9 ps, hold +3.9 ps in both modes (grade-o1) | own checks |
+| top's views inside SoC registers | -- | op setup +53.2 ps at SS, result hold +12.7 ps at FF | result setup +8.4 ps at SS, ring hold +13.3 ps at FF (grade-o1) | own checks (`make check-views`, `make check-views-1200`) |
+| throughput | 64 MACs per cycle | 64.000 (top bench `workload`); after a 40-cycle stall 64.000 | 64 (grade-s4) | sign-off bench check |
+| rate with `res_ready` low one cycle in eight | the port's acceptance rate | 56.004 MACs per cycle (56.0 accepted) | 56.004 (grade-s4) | top bench `stall_drain` |
+| latency, top | at most T + 14 | T + 11 | T + 11 (grade-s4) | top bench `workload` |
+| latency, tile | at most T + 8 | T + 7 | T + 7 (grade-s3) | tile bench `workload` |
+| tile outline | about 2:1, 52%; die at most 5,618.0 um2 | die 105.084 x 53.460 um (5,617.8 um2), core 102.924 x 51.300 um, 52.2% | the same; LEF equal to 1.1's (grade-s3) | sign-off goal |
+| top outline | about 1:4, 52%; die at most 107,426.0 um2 | die 169.452 x 633.960 um (107,425.8 um2), core 165.132 x 629.640 um (1:3.81), 52.1% | the same; LEF equal to 1.1's (grade-s4) | sign-off goal |
+| tile channels | at most 12 um | 11.34 um | 11.34 um (grade-o1) | own checks |
+| SLVT share | at most 28% of cells | tile 1.8%, top 3.3% | tile 1.8%, top 9.9% (grade-o1) | own checks |
+| register file | 90% of flops gated, box within 30% of the tile | 100% gated, 25.2%, 3.0 um from the multipliers | 100% gated, 25.2%, 5.8 um (grade-o1) | own checks |
+| cells | about 27,000 per tile | 17,635 at synthesis (E = 12) | 17,643 at synthesis, 21,642 routed (grade-s3) | `runs/tile-entries.rst` |
+| static IR drop | 2.4% top, 0.6% tile | top 0.99%, tile 0.256% | top 1.19%, tile 0.297% (grade-s4, grade-s3) | sign-off |
+| DRC, LVS | clean | clean at both levels (DRC on the command's sampled windows) | clean at both levels (grade-s3, grade-s4) | sign-off |
+| power, workload | -- | top 115.4 mW (107.2 mW in tiles and SRAMs), tile 9.34 mW | top 128.65 mW (183.8 mA a rail at 0.70 V), tile 10.63 mW (grade-s4, grade-s3) | sign-off |
+| release 1.2 top (`vfu_eco1`) | 943 ps at SS, 5% OCV, same limits | setup +85.4 ps at SS, hold +7.7 ps at FF, drop 0.99%, 115.4 mW, DRC and LVS clean (rel-8) | -- | sign-off |
+| release 1.2 ECO | frozen ports, pins, outline, clock tree, placement | 2 cells added, 1 removed, 0 resized, 0 moved, 9 nets rerouted, each within its goal (rel-8) | -- | sign-off frozen check and goals |
 
 The tile's layout is byte for byte that of tile-r3, and rel-5's final DEFs equal those of the build that
 made the committed views. `runs/release-1.rst` gives every corner and mode,
-`runs/worst-paths.rst` the worst path of each level, and `runs/runs.rst` the commit of each run.
+`runs/worst-paths.rst` and `runs/worst-paths-1200.rst` the worst path of each level, `runs/grade-closure.rst` the
+grade's closure and `runs/runs.rst` the commit of each run.
 
 
 ## Closed and open
 
-Figures from rel-5 at 450f297, and from rel-8 at e0a9de1 for release 1.2.
+Figures from rel-5 at 450f297, from rel-8 at e0a9de1 for release 1.2, and for release 1.3 from grade-s3, grade-s4 and grade-o1 (working tree of 4d79a59, the layout flow of 0d8b472) and rel-10 at ab8f8bb.
 
 | item | state |
 |---|---|
@@ -71,12 +85,25 @@ Figures from rel-5 at 450f297, and from rel-8 at e0a9de1 for release 1.2.
 | timing views inside SoC registers | closed: every item passes (was 4 misses in release 1.0; `runs/flat-hold.rst`); hold arcs equal flat timing of their own netlist and parasitics (views-1) |
 | flat hold at FF | +7.7 ps in both modes, on the top's own worst path (+1.7 ps on top-t7; `runs/flat-hold.rst`) |
 | own checks | all pass: scan shift, four-state, floorplan and cell targets, bench figures, flat timing, clock arrival, timing views |
+| release 1.3, 1.2 GHz grade | ab8f8bb, tag `v1.3`; rel-10 under `--release`: SIGNOFF PASS on `vfu_tile`, `vfu`, `vfu_eco1`, `vfu_tile_1200` and `vfu_1200`, every own check of the three releases passes (`doc/release.rst`) |
+| grade closure at 833 ps | closed without RTL change: trial grade-t1 with path classes from every 1.1 endpoint under 110 ps (grade-c1), one round at the top (grade-r1: 40 ps setup margin, hold repair bounded by it); tile +41.8 / +6.5 ps, top +35.2 / +6.8 ps at sign-off (`runs/grade-trial.rst`, `runs/grade-closure.rst`) |
+| grade review G1 to G4 | each covered by a run (`doc/design_review.rst`): view check passes on the grade (G1), class tables (G2), placed against routed per round (G3), power, current and drop in `doc/integration.rst` (G4) |
+| 1.1 and 1.2 unchanged | final DEFs of `vfu_tile`, `vfu` and `vfu_eco1` equal those of a build of e0a9de1 (rel8-b) and of rel-10 (`runs/release-1.rst`) |
 | release 1.2, filler beats | e0a9de1, tag `v1.2`; rel-8 under `--release`: SIGNOFF PASS on `vfu_tile`, `vfu` and `vfu_eco1`, every own check of both releases passes (`doc/release.rst`) |
 | functional ECO flow | closed: patches in `eco/eco1`, resynthesis, `flow/common/functional_patch.py`, placement on fill, incremental routing; specification in `doc/interface.rst`, model 346 tests, the twelve top-bench runs carry the filler scenarios (`runs/eco1.rst`) |
 | release 1.1 | c147dea, tag `v1.1`; rel-6 under `--release`: SIGNOFF PASS on both levels, every own check passes (`doc/release.rst`) |
 | release 1.0 | d477a96, `doc/release.rst`; not signed off (timing-view check) |
 
 Open:
+
+- The 1.2 GHz grade closes with thinner margins than 1.1: flat hold at FF is +3.9 ps inside the tile column (tile
+  alone +6.5 ps), and through the grade's timing views result setup has +8.4 ps and sample setup +14.2 ps at SS. The
+  views' margins against sign-off's own parasitics (`runs/views-flat.rst`) were measured on 1.1 only, so the grade's
+  inputs may need up to the 7.3 ps (SS) and 5.4 ps (FF) more hold that 1.1's did.
+- The grade takes 11.5% more power and supply current than 1.1 at the workload (128.65 mW, 183.8 mA a rail); there
+  is no power target, and each grade level's configuration bounds it at 10% over its 833 ps scaling of 1.1's.
+- CI takes the grade's tile only through global placement and its early sign-off check; the grade's top, its
+  routing, whole sign-off runs and own checks run only in `make signoff`.
 
 - The DRC deck samples windows (36 or a fifth of them). The SRAM is a black box in LVS and has a typical-only timing
   view, so paths that touch it are estimates. The kit has no antenna rules.
@@ -108,7 +135,7 @@ The tools needed are the `signoff` command, the synthesis, place-and-route, simu
 in `runs/`) and Python 3.11 with pytest. `.ci/run` installs pytest.
 
     make test                # model tests, tile bench, top bench
-    make ci                  # what CI runs, 7 to 15 minutes
+    make ci                  # what CI runs, 8 to 15 minutes
     make LEVEL=vfu_tile final
     make LEVEL=vfu final     # builds the tile to GDS and its abstract first
     make views               # hand-off views of both levels in build/views/LEVEL
@@ -116,16 +143,23 @@ in `runs/`) and Python 3.11 with pytest. `.ci/run` installs pytest.
     make eco1-bench          # the top bench on the release 1.2 sources (eco/eco1 applied to a copy)
     make eco1                # release 1.2: the functional ECO on the 1.1 top's final database
     make eco1-views          # its hand-off views in build/views/vfu_eco1/vfu
-    make signoff             # both levels and the ECO to GDS, the views, the sign-off command on vfu_tile, vfu and
-                             # vfu_eco1, and the own checks of both releases
+    make LEVEL=vfu GRADE=1200 final   # the 1.2 GHz grade (833 ps) of a level, in build/vfu_1200
+    make grade-views         # the grade's hand-off views in build/views/vfu_tile_1200 and build/views/vfu_1200
+    make signoff             # both levels, the ECO and the grade to GDS, the views, the sign-off command on vfu_tile,
+                             # vfu, vfu_eco1, vfu_tile_1200 and vfu_1200, and the own checks of every release
     make signoff SIGNOFF_FLAGS=--record    # the same, renewing runs/signoff.csv
     make signoff SIGNOFF_FLAGS=--release   # the same under the release bars, compared with runs/signoff.csv
     make LEVEL=vfu STAGE=final picture
     make LEVEL=vfu congestion
     make worst-paths         # runs/worst-paths.rst from the last whole sign-off runs
+    make worst-paths-1200    # runs/worst-paths-1200.rst, the same for the grade
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. The test command that CI runs
-is `make ci`. `doc/integration.rst` describes each hand-off view and how the macro is placed, powered, clocked, tested
+is `make ci`: the model tests, the sign-off command's function checks of the tile, the top and the ECO, the 1.1 tile
+through global placement and the top through placement, with their layout checks, the tile's equivalence proof and early sign-off check, and the
+grade's tile through global placement with its layout checks and early sign-off check (8.2 minutes for 2d018a8 on
+this machine's 15 cores). CI leaves to `make signoff` the routed layouts, the ECO, the grade's top, the whole sign-off
+runs and the own checks. `doc/integration.rst` describes each hand-off view and how the macro is placed, powered, clocked, tested
 and timed.
 
 ## Layout of the repository

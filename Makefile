@@ -1,9 +1,14 @@
 LEVEL ?= vfu_tile
-# a speed grade of the macro (GRADE=1200) builds into a folder and a design description of its own, at its own period
+# a variant of the macro builds into a folder and a design description of its own: a speed grade (GRADE=1200) at its
+# own period, or the base with spare cells (VARIANT=spare)
 GRADE ?=
-NAME := $(LEVEL)$(if $(GRADE),_$(GRADE))
+VARIANT ?=
+ifneq ($(GRADE),)
+VARIANT := $(GRADE)
+endif
+NAME := $(LEVEL)$(if $(VARIANT),_$(VARIANT))
 BUILD := build/$(NAME)
-TILE_BUILD := build/vfu_tile$(if $(GRADE),_$(GRADE))
+TILE_BUILD := build/vfu_tile$(if $(VARIANT),_$(VARIANT))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON := designs/$(NAME).json
 ABSTRACT_FROM ?= final
@@ -16,7 +21,7 @@ endif
 
 include tools/tools.mk
 
-export LEVEL BUILD THREADS PLATFORM_DIR DESIGN_JSON ABSTRACT_FROM TILE_BUILD
+export LEVEL BUILD THREADS PLATFORM_DIR DESIGN_JSON ABSTRACT_FROM TILE_BUILD VARIANT
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -30,9 +35,9 @@ CORNERS := slow typical fast
 .PHONY: FORCE synth $(STAGES) abstract ci-flow prove-tile equivalence check-layout clean-level
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-stage_common = tools/tools.mk $(addprefix flow/common/,setup.tcl report.tcl scan.tcl place.tcl) \
+stage_common = tools/tools.mk $(addprefix flow/common/,setup.tcl report.tcl scan.tcl spare.tcl place.tcl) \
   $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl flow/$(LEVEL)/*_procs.tcl) \
-  $(if $(GRADE),$(wildcard flow/$(LEVEL)/settings_$(GRADE).tcl)) \
+  $(if $(VARIANT),$(wildcard flow/$(LEVEL)/settings_$(VARIANT).tcl)) \
   $(wildcard constraints/$(LEVEL)_*.sdc)
 
 # the top maps the tile and the SRAM by their slow views
@@ -136,6 +141,7 @@ include tests/bench_top.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include scripts/spares.mk
 
 .PHONY: test check-top-layout signoff-function eco1-function early ci signoff
 

@@ -78,6 +78,19 @@ commit-grade-views: grade-views
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_tile_1200/vfu_tile/vfu_tile_$(corner).lib) views/vfu_tile_1200/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_1200/vfu/vfu_$(corner).lib) views/vfu_1200/
 
+# the spare base's views, each level in a folder of its own; its LEFs must equal 1.1's, so only its timing views are
+# kept in views/
+.PHONY: spare-views commit-spare-views
+
+spare-views:
+	$(MAKE) --no-print-directory LEVEL=vfu_tile VARIANT=spare VIEWS_DIR=$(VIEWS_DIR)/vfu_tile_spare level-views
+	$(MAKE) --no-print-directory LEVEL=vfu VARIANT=spare VIEWS_DIR=$(VIEWS_DIR)/vfu_spare level-views
+
+commit-spare-views: spare-views
+	@mkdir -p views/vfu_tile_spare views/vfu_spare
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_tile_spare/vfu_tile/vfu_tile_$(corner).lib) views/vfu_tile_spare/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_spare/vfu/vfu_$(corner).lib) views/vfu_spare/
+
 commit-views: views
 	@mkdir -p views
 	cp $(committed_views) views/

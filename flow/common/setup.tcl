@@ -6,9 +6,9 @@ file mkdir $build/reports
 if {[file exists flow/$level/settings.tcl]} {
   source flow/$level/settings.tcl
 }
-# a speed grade changes some settings of its level
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne "" && [file exists flow/$level/settings_$::env(GRADE).tcl]} {
-  source flow/$level/settings_$::env(GRADE).tcl
+# a variant, such as a speed grade or the base with spare cells, changes some settings of its level
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne "" && [file exists flow/$level/settings_$::env(VARIANT).tcl]} {
+  source flow/$level/settings_$::env(VARIANT).tcl
 }
 
 # kit views: LVT is the base flavour, SLVT is allowed, RVT serves the instantiated clock gates and the port drivers

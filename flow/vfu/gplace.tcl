@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/spare.tcl
 source flow/vfu/views.tcl
 source flow/vfu/floorplan_procs.tcl
 source flow/vfu/scan_procs.tcl
@@ -20,6 +21,7 @@ foreach box [sram_pin_channels $sram_master $sram_channel] {
 
 # first placement, the top's own chains by location, then timing-driven placement from there
 global_placement -density $place_density
+place_spare_cells [list global_placement -timing_driven -incremental -density $place_density]
 set chains [stitch_top_chains]
 set channel [open $build/reports/scan_chains.txt w]
 foreach chain $chains {
@@ -27,6 +29,7 @@ foreach chain $chains {
 }
 close $channel
 global_placement -timing_driven -incremental -density $place_density
+place_spare_anchor
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/spare.tcl
 
 load_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -32,6 +33,7 @@ puts "gplace: [llength $regfile] register file cells in x [expr {double($west) /
 
 # first placement, chains by location, then timing-driven placement from there
 global_placement -skip_io -density $place_density
+place_spare_cells [list global_placement -skip_io -timing_driven -incremental -density $place_density]
 set chains [scan_stitch $scan_chains $scan_column_width scan_in scan_out]
 set channel [open $build/reports/scan_chains.txt w]
 foreach {chain clock} $chains {
@@ -39,5 +41,6 @@ foreach {chain clock} $chains {
 }
 close $channel
 global_placement -skip_io -timing_driven -incremental -density $place_density
+place_spare_anchor
 
 save_stage gplace

@@ -2,8 +2,11 @@ Wattlebird-VFU interface
 ========================
 
 This document specifies what is seen at the ports and registers of both levels, the top ``vfu`` and the tile
-``vfu_tile``, in release 1.2. A testbench can be written from it alone. Release 1.2 differs from release 1.1 only in
-the filler beat of the sample port (tag 15, see Sample port), which release 1.1 treated as an illegal tag. ``E`` is
+``vfu_tile``, in release 1.2 and in the metal revision of release 1.4. A testbench can be written from it alone.
+Release 1.2 differs from release 1.1 only in the filler beat of the sample port (tag 15, see Sample port), which
+release 1.1 treated as an illegal tag. The base of release 1.4, with spare cells, has the function of release 1.2.
+Its metal revision (``vfu_eco2``, metal revision 1) differs from it only in the op port, which closes while the core
+sees ``CTRL.pause`` (see Op port under pause), and in ``PARAM`` bits 7:4 (see Ring). ``E`` is
 the number of register-file entries (``VFU_ENTRIES`` in ``rtl/vfu_pkg.sv``, 12 in this release, chosen from the
 allowed 6 to 12 after trial synthesis). Cycles are cycles of ``clk`` unless the ring is named.
 
@@ -182,7 +185,8 @@ When issue holds an op
 Ops issue in order, at most one op per cycle and one FIR every ``T`` cycles. An op issues in the cycle it leaves the
 two-entry op buffer; without a hold that is the cycle after acceptance, and a FIR's first beat follows ``T + 10``
 cycles after its issue (a MOVE's 7). An accepted op waits in the buffer, and ``op_ready`` falls once both entries are
-full, in these cases only. Counts are in cycles from the issue of the earlier op.
+full, in these cases only. In the metal revision ``op_ready`` also falls under pause, whatever the buffer holds (see
+Op port under pause). Counts are in cycles from the issue of the earlier op.
 
 ====================  =======================================================================================
 hold                  the op waits while
@@ -201,11 +205,78 @@ coefficients          it is a LOADC and fewer than ``T`` cycles have passed sinc
 swap                  it is a SWAP and fewer than ``8 + 8 * lcount`` cycles have passed since the last op that
                       loads from the positions it frees
 sample                a vector that its loads name has not been accepted at the sample port
-pause                 the ring register ``CTRL.pause`` is 1
+pause                 the core sees the ring register ``CTRL.pause`` at 1 (cycles ``P`` to ``R - 1`` below)
 ====================  =======================================================================================
 
 The counts are the latest cycles at which a load or write-back lands in tile 7 against the earliest read of a new
 op there, so an op never sees an old value, whichever of its pairs reads the entry.
+
+Op port under pause
+-------------------
+
+The core sees ``CTRL.pause`` through a two-flop synchroniser on ``clk``. A change that the ring node makes at a
+``ring_clk`` edge is seen from the second rising edge of ``clk`` after that edge. The node makes it at the edge that
+takes the data byte of a write of ``CTRL``, or at the edge at which a ring reset clears ``CTRL`` (see Resets). In
+silicon the first flop may resolve one ``clk`` edge later, so the core can see the change one cycle later; a
+simulation without delays sees it at the second edge. Cycle ``n`` is the cycle that starts at rising edge ``n`` of
+``clk``. ``P`` is the first cycle in which the core sees pause, and ``R`` the first cycle after it in which the core
+no longer does. Issue holds every op in cycles ``P`` to ``R - 1``.
+
+In the metal revision ``op_ready`` also falls under pause. It comes from a flip-flop, so it follows what the core saw
+one cycle earlier.
+
+=========================  ===============  ===========================================================================
+cycle                      core sees pause  ``op_ready``
+=========================  ===============  ===========================================================================
+``P - 1``                  no               as without pause
+``P``                      yes              as without pause: high unless both buffer entries are full
+``P + 1`` to ``R - 1``     yes              low
+``R``                      no               low
+``R + 1``                  no               high, unless both entries are full and the op at the head waits for a hold
+                                            other than pause
+=========================  ===============  ===========================================================================
+
+``op_ready`` is therefore low in exactly as many cycles as the core sees pause, one cycle later. An op accepted in
+cycle ``P`` waits in the op buffer behind the ops accepted before it, is counted in ``OPS`` at once and issues in
+order after the pause. Ops issued before cycle ``P`` run to completion and return their results as usual.
+
+=============================================  ========================================================================
+a transfer or event meets the pause            outcome
+=============================================  ========================================================================
+an op offered in cycle ``P``                   Accepted in cycle ``P`` when ``op_ready`` is high then. With
+                                               ``op_valid`` held high through a pause in steady traffic, exactly one op
+                                               is accepted in cycle ``P`` and none from ``P + 1`` to ``R``.
+an op first offered in cycle ``P - 1``         Accepted in cycle ``P - 1`` when ``op_ready`` is high then, and an op
+                                               offered right behind it is accepted in cycle ``P`` when the buffer still
+                                               has room, so that two ops wait.
+an op first offered after cycle ``P``          Not accepted before cycle ``R + 1``.
+the pause ends while an op is offered          An op offered in cycle ``R - 1``, ``R`` or ``R + 1`` is accepted in
+                                               cycle ``R + 1``, never in cycle ``R``.
+a snapshot during the pause                    A write of ``0x03`` to ``CTRL`` requests the snapshot and keeps pause
+                                               set; ``OPS`` then counts the ops that wait. A write of ``0x02`` ends the
+                                               pause.
+a core reset while the core sees pause         The synchroniser is not reset, so the core goes on seeing pause. The
+                                               reset discards the waiting ops as usual. After it ``op_ready`` stays low
+                                               while the core sees pause and rises in cycle ``R + 1`` where that is
+                                               later than the rise after a plain reset (see Resets). ``smp_ready``
+                                               rises as after any reset. An op offered from the first cycle after the
+                                               reset is accepted in cycle ``R + 1``. If the pause ends while the core is
+                                               still in reset, both ports open as after any reset.
+a ring reset while the core sees pause         ``CTRL`` returns to 0 at the third ``ring_clk`` edge after
+                                               ``ring_rst_n`` falls, which starts cycle ``R`` two ``clk`` edges later,
+                                               and ``op_ready`` rises in cycle ``R + 1``. The waiting ops and those
+                                               offered go on in order. The core is not reset.
+a ring reset that cuts a write of ``CTRL``     The node still takes bytes at the first and second ``ring_clk`` edge
+                                               after ``ring_rst_n`` falls. A write of ``CTRL`` with ``pause`` set whose
+                                               data byte it takes at one of them sets pause until the third edge clears
+                                               it, for one or two ``ring_clk`` cycles. One ``ring_clk`` cycle (10 ns)
+                                               is seen by the core in 10 or 11 cycles of 943 ps, so the op port closes
+                                               for 10 or 11 cycles in mid-traffic, up to 12 in silicon. No op is lost.
+=============================================  ========================================================================
+
+In release 1.2 and in the base of release 1.4, ``op_ready`` does not depend on pause: under pause the buffer takes up
+to two more ops and ``op_ready`` falls only once both entries are full. The cut write of ``CTRL`` then holds issue
+for the same cycles but leaves the op port open.
 
 Sample port
 -----------
@@ -285,13 +356,15 @@ Resets
 ``clk`` at least. ``op_ready`` and ``smp_ready`` are low from the fourth rising edge of ``clk`` that samples ``rst_n``
 low; a transfer taken at the three edges before is discarded. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing
 is accepted: ``op_ready`` and ``smp_ready`` are low and ``res_valid`` is low. Both ready outputs rise within 24 cycles
-after ``rst_n`` rises. A core reset discards every op, sample beat and result in flight, empties the result buffer and
+after ``rst_n`` rises, except that in the metal revision ``op_ready`` stays low while the core sees pause (see Op port
+under pause). A core reset discards every op, sample beat and result in flight, empties the result buffer and
 the sample store (the window returns to vector 0), returns all 512 credits, leaves the accumulator banks and register
 file undefined and keeps the coefficient store. The ring keeps running, and its counters read 0 at the next snapshot.
 
-``ring_rst_n`` resets the ring domain alone: ``ring_out`` is 0 from the third ``ring_clk`` edge after it falls, a
-frame in progress is lost and ``CTRL`` returns to 0 (so a pause ends). The node takes frames again from the second
-``ring_clk`` cycle after ``ring_rst_n`` rises. The core keeps running.
+``ring_rst_n`` resets the ring domain alone: from the third ``ring_clk`` edge after it falls ``ring_out`` is 0, a
+frame in progress is lost and ``CTRL`` returns to 0 (so a pause ends). The node still takes the bytes at the first two
+edges, so a write cut by the reset can take effect until then (see Op port under pause). The node takes frames again
+from the second ``ring_clk`` cycle after ``ring_rst_n`` rises. The core keeps running.
 
 Ring
 ----
@@ -317,8 +390,9 @@ unchanged. Between frames a node takes a byte as a header only when bit 7 is set
 address     name      access  reset   content
 ==========  ========  ======  ======  ==================================================================
 ``0x00``    ID        R       0x57    identity
-``0x01``    PARAM     R       E       register-file entries
-``0x02``    CTRL      R/W     0x00    bit 0 ``pause``: issue holds every op while set. Bit 1 ``snap``:
+``0x01``    PARAM     R       0x1C    bits 3:0 E, the register-file entries. Bits 7:4 the metal revision.
+``0x02``    CTRL      R/W     0x00    bit 0 ``pause``: issue holds every op while set, and in the metal
+                                      revision the op port closes. Bit 1 ``snap``:
                                       writing 1 requests a snapshot of the core counters; it reads 1 until
                                       the snapshot has been copied. Other bits read 0.
 ``0x03``    STATUS    R       --      bit 0 ``paused``: the core has seen ``pause``. Bit 1 ``active``:
@@ -331,6 +405,9 @@ address     name      access  reset   content
                                       at 255. Fillers are not counted.
 others      --        R       0       writes ignored
 ==========  ========  ======  ======  ==================================================================
+
+``PARAM`` reads ``0x1C`` in the metal revision of release 1.4 (metal revision 1, E = 12). Releases 1.1 to 1.3 and
+the base of release 1.4 read ``0x0C``, with metal revision 0.
 
 Writing ``snap`` as 1 while a snapshot is pending has no further effect. ``ERRORS`` counts an illegal op
 when issue drops it and an illegal tag when it reaches the head of the sample port, a few cycles after acceptance. A

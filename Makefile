@@ -141,6 +141,7 @@ include tests/bench_top.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
 include scripts/spares.mk
 
 .PHONY: test check-top-layout signoff-function eco1-function early ci signoff

@@ -94,8 +94,8 @@ The tiles, the pins, the outline and the clock tree are those of 1.1, so the vie
 
 ``views/vfu_slow.lib``, ``vfu_typical.lib`` and ``vfu_fast.lib`` stay the views of release 1.1, held by
 ``signoff/vfu.toml``. ``make check-views-eco1`` runs the timing-view check below on the views of 1.2, and gave the
-figures of 1.1 on the build of rel-8 (op setup +53.2 ps at SS, result hold +12.7 ps at FF). The other margins in
-this document were measured on release 1.1 only.
+figures of 1.1 on the build of rel-8 (op setup +53.2 ps at SS, result hold +12.7 ps at FF). Their margins against
+sign-off's own parasitics are those of 1.1 within 0.1 ps (views-3, Timing view check).
 
 Views of the 1.2 GHz grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -124,8 +124,16 @@ The timing-view check on the grade's views (``make check-views-1200``) passes, w
 setup +49.7 ps, sample setup +14.2 ps and result setup +8.4 ps at SS, and result hold +15.3 ps at FF (grade-o1,
 ``runs/own-checks.rst``). The grade's views put the SoC's reference 8.9 ps (SS) and 7.9 ps (FF) after the mean
 register arrival of sign-off, against 20.9 ps and 18.9 ps in 1.1, since no tile clock pin or port register is
-clocked after the top's latest register. The margins that the views leave against sign-off's own parasitics (below)
-were measured on 1.1 only.
+clocked after the top's latest register.
+
+On sign-off's own parasitics the grade's views leave these margins (run views-2, ``make views-flat``, Timing view
+check below). The inputs of the op, sample and result interfaces need up to 10.7 ps (SS) and 7.1 ps (FF) more hold
+than the views ask, and ``scan_in`` up to 15.5 ps and 10.5 ps (1.1: 7.3, 5.4, 11.2 and 8.6 ps). Taken from the view
+check's hold slack, that leaves every synchronous input at least 13.4 ps (``ring_in`` at FF). Every synchronous input
+needs less setup time than its view asks, so result setup, +8.4 ps through the views at SS, has +24.6 ps. Hold at the
+result outputs at FF falls short: ``res_data[90]`` has +15.3 ps in the view check and -0.6 ps when its clock to output
+is timed flat with the specification's derate on sign-off's parasitics, and 33 result outputs keep less than 5 ps.
+This is a miss of the grade's views, which releases 1.1 and 1.2 share (Timing view check).
 
 Timing view check
 ^^^^^^^^^^^^^^^^^
@@ -189,6 +197,34 @@ interfaces need up to 7.3 ps (SS) and 5.4 ps (FF) more hold than the views ask, 
 and ``scan_in`` up to 11.2 ps and 8.6 ps more. Sign-off's figures bind, so an SoC that times the macro by its views
 keeps that margin at the macro's inputs or times the ports flat with the sign-off parasitics. The first source is the
 SoC's own clock placement, which the views model as it is.
+
+``make views-flat`` makes this measurement for a configuration given by variables (``runs/views-flat.rst``). It runs
+the view check, then times the views' netlist flat at SS and FF on the views' own and on sign-off's parasitics, with
+the constraints' derates, for the setup and hold time of every input and the clock to output of every output. A
+port's margin is its slack in the view check less what flat timing on sign-off's parasitics needs beyond its view, and
+the target fails where a margin is negative.
+
+The views' clock-to-output arcs are those of flat timing without the specification's 5% derate, while their setup and
+hold arcs carry it, and the view check applies no derate to the macro's arcs. At the outputs the check therefore reads
+about 5% of the clock to output looser than flat timing: 19 to 21 ps at FF and 32 to 36 ps at SS on the op, sample and
+result outputs, and up to 29.8 ps and 50.4 ps on ``scan_out`` (views-2, views-3). With that taken off, hold at the
+result outputs at FF falls short:
+
+=======  ================  =========================  =============
+release  view check, FF    margin, worst              outputs short
+=======  ================  =========================  =============
+1.1      +12.7 ps          -1.9 ps, ``res_data[7]``   24 (views-3)
+1.2      +12.7 ps          -1.8 ps, ``res_data[7]``   22 (views-3)
+grade    +15.3 ps          -0.6 ps, ``res_data[90]``  1 (views-2)
+=======  ================  =========================  =============
+
+This is a miss of the timing views. An SoC that clocks its capturing registers as the view check does, with no hold
+delay outside the macro, and takes the views' output arcs without a derate, passes hold at the result port where flat
+timing fails it. An SoC that applies the specification's 5% derate to the macro's clock-to-output arcs reads them as
+flat timing on the views' own parasitics does, and then sees these outputs 1.9 to 9.4 ps (grade) tighter than flat
+timing on sign-off's parasitics. Sign-off itself counts the output budget from the register nearest the mean clock
+arrival and passes result hold at +58.3 ps (rel-5) and +36.8 ps (grade-s4). Every other port keeps a positive margin,
+the least being 5.7 ps at ``scan_out[0]`` and 5.9 ps at ``smp_ready``, at FF on the grade.
 
 On the views of rel-2 and rel-4 the check failed four items (op setup -18.4 ps and result setup -9.4 ps and hold
 -7.3 ps at SS, result hold -27.8 ps at FF): a buffer at each tile clock pin then put the tiles' latest registers, and

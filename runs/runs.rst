@@ -69,4 +69,6 @@ grade-s3    tile    sign-off   +41.8    0.0       +6.5     0          0      341
 grade-s4    top     sign-off   +35.2    0.0       +6.8     0          0      4103.8  0d8b472's flow, SIGNOFF PASS, recorded in ab8f8bb
 grade-o1    both    own        +41.9    0.0       +3.9     --         --     --      grade-s3/s4's build, every own check passes, ``own-checks.rst``
 rel-10      all     sign-off   +35.2    0.0       +6.5     0          0      --      ab8f8bb, SIGNOFF PASS on all five under --release
+views-2     top     views      --       --        --       --         --     --      grade-s4's build, working tree of 3fb6acf, FAIL (1 output), ``views-flat.rst``
+views-3     top     views      --       --        --       --         --     --      rel-10's build of 1.1 and 1.2, working tree of 3fb6acf, FAIL (24 and 22 outputs), ``views-flat.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -79,3 +79,115 @@ At FF the median of 36.8 ps is thus about 30 ps of launching clock and about 4 p
 themselves exact. ``doc/integration.rst`` gives the SoC the second part as the hold margin to keep at the macro's
 inputs when it times the macro by its views. The views still rest on the flow's extraction, and nothing in the
 layout or the views changed.
+
+The 1.2 GHz grade
+-----------------
+
+``make views-flat`` makes this measurement for any configuration that has timing views and a sign-off run of the same
+layout (``scripts/check_views_signoff.py``). It runs the timing-view check on the views into a folder of its own, then
+times the views' netlist flat at SS and at FF twice, once on the views' own parasitics and once on
+``parasitics/SS.spef`` and ``FF.spef`` of the sign-off folder, with the functional constraints' derates and the tile's
+view, as the check's flat session does, whose hold times it must repeat within 0.01 ps. It gives each input's setup
+and hold time against the clock pin, and each output's clock to output, late and early, into the pin of the register
+that the view check places there. The need beyond the view is the flat figure less the view's arc at zero slew at an
+input, and the difference in clock to output at an output, positive where the view asks or gives less than flat
+timing. A port's margin is its slack in the view check less its need beyond the view on sign-off's parasitics. The
+target fails where a margin is negative on any interface but the resets, and where the view check fails or any part
+cannot run. The configuration is given by variables, and each result goes to ``build/checks/views_flat/NAME/`` with
+every port in ``ports.tsv``:
+
+.. code-block:: text
+
+   make views-flat VIEWS_FLAT_NAME=vfu_1200 VIEWS_FLAT_VIEWS=build/views/vfu_1200 \
+     VIEWS_FLAT_TILE_VIEWS=build/views/vfu_tile_1200/vfu_tile VIEWS_FLAT_PERIOD=833
+
+``VIEWS_FLAT_SIGNOFF`` and ``VIEWS_FLAT_LAYOUT`` default to ``build/signoff/NAME`` and ``build/NAME/final.def``, and
+with no variables the target times release 1.1 (``build/views``, ``build/signoff/vfu``). Run views-2 ran it on the
+grade, on the build of grade-s4 (final DEF equal to rel-10's), the views of ``make grade-views`` and grade-s4's
+sign-off folder, in 55 s to 1 min 26 s over five runs, with four timer sessions at a time. Run views-3 ran the script
+with the target's arguments on rel-10's build of release 1.1 (final DEFs equal to rel-6's) and of release 1.2, through
+a ``build`` link to that build's folder, about 1 min 5 s each. On 1.1 it repeats the table above to the last digit, so
+the target makes the measurement of views-1.
+
+Inputs
+^^^^^^
+
+Hold time on sign-off's parasitics less the view's arc, in ps, for the grade (views-2) with release 1.1 (views-1)
+in parentheses:
+
+=========  ======  ============  ============  ============  ============
+interface  inputs  SS most       SS median     FF most       FF median
+=========  ======  ============  ============  ============  ============
+op         49      10.7 (6.5)    9.0 (4.7)     7.1 (5.2)     6.3 (4.3)
+sample     133     5.8 (7.3)     -1.1 (4.3)    5.3 (5.4)     3.8 (3.7)
+result     1       2.2 (5.3)     2.2 (5.3)     2.7 (5.3)     2.7 (5.3)
+ring       8       0.3 (2.9)     -0.3 (1.6)    0.2 (1.7)     -0.1 (1.0)
+scan       8       15.5 (11.2)   8.0 (7.1)     10.5 (8.6)    5.9 (5.6)
+reset      2       5.6 (3.6)     2.6 (2.2)     4.7 (3.3)     2.2 (2.0)
+=========  ======  ============  ============  ============  ============
+
+Over the 183 inputs of the op, sample and result interfaces the grade needs up to 10.7 ps (SS) and 7.1 ps (FF) more
+hold than its views ask, with medians of 1.3 and 4.4 ps (1.1: 7.3 and 5.4 ps, medians 4.4 and 3.9 ps). On the views'
+own parasitics no input needs more than its arc. ``scan_in[0]`` to ``[3]`` end at tile 0's pins and rest on the
+tile's view in both sessions, since sign-off's tile parasitics are not read.
+
+The setup arcs equal flat timing on the views' own parasitics within 0.7 ps. On sign-off's parasitics every input but
+the resets needs less setup time than its view asks, by at least 0.2 ps and by 16.3 ps at ``res_ready`` (SS), so the
+grade's thinnest slack through the views, result setup at +8.4 ps, becomes +24.6 ps.
+
+Outputs
+^^^^^^^
+
+The views' clock-to-output arcs are those of flat timing without the derates. At FF ``res_data[90]`` leaves 403.6 ps
+(late) and 390.8 ps (early) after the clock pin through the view, 403.1 ps and 390.9 ps in a flat session with the
+derate lines left out, and 423.3 ps and 371.3 ps with them. At SS ``res_data[18]``, ``op_ready`` and ``scan_out[4]``
+agree with the flat session without derates within 1.1 ps. The input arcs carry the derates (above), and the view
+check applies none to the macro's arcs, so at an output it reads about 5% of the clock to output looser than flat
+timing of the same netlist: up to 35.7 ps at SS and 21.0 ps at FF on the op, sample and result outputs, 50.4 ps and
+29.8 ps on ``scan_out``. Sign-off's parasitics take a little of it back at the early edge, 3.3 ps (median) on the
+result outputs at FF.
+
+Margins
+^^^^^^^
+
+The view check's worst slack and the worst margin of each interface, setup with the outputs' late edge and hold with
+their early edge, in ps, for the grade (views-2) and release 1.1 (views-3):
+
+======  =========  ==========  ============  ==========  ===========  ============  ===========
+corner  interface  view setup  setup margin  view hold   hold margin  1.1 setup     1.1 hold
+                                                                      margin        margin
+======  =========  ==========  ============  ==========  ===========  ============  ===========
+SS      op         49.7        57.8          91.3        59.9         58.1          61.5
+SS      sample     14.2        18.8          55.9        24.2         67.8          45.5
+SS      result     8.4         24.6          49.7        21.0         64.9          23.2
+SS      ring       5615.3      5618.8        39.1        39.6         5534.5        43.9
+SS      scan       171.3       116.9         31.1        8.6          303.0         34.3
+FF      op         210.6       216.4         40.1        23.0         270.8         18.8
+FF      sample     146.8       150.6         23.3        5.9          228.2         11.6
+FF      result     170.5       176.5         15.3        -0.6         243.9         -1.9
+FF      ring       5782.4      5783.9        13.3        13.4         5740.6        16.7
+FF      scan       373.6       339.2         17.4        5.7          504.7         13.8
+======  =========  ==========  ============  ==========  ===========  ============  ===========
+
+Every input keeps a positive margin, and every setup margin is positive. Hold at the result outputs at FF is not:
+views-2 fails on one output of the grade, and views-3 on 24 outputs of release 1.1 and 22 of release 1.2:
+
+.. code-block:: text
+
+   FAIL  fast  output early res_data[90]: needs 15.9 ps beyond its view on sign-off's parasitics, against 15.3 ps of slack in the view check
+   check_views_signoff: 1 failed
+
+The grade's worst is -0.6 ps at ``res_data[90]``, and 33 of its result outputs keep less than 5 ps. Release 1.1's
+worst is -1.9 ps at ``res_data[7]`` and release 1.2's -1.8 ps at the same output. The cause is the missing derate at
+the outputs, not the parasitics, which help the grade's result outputs by 1.9 to 9.4 ps at FF. Sign-off itself, which
+counts the output budget from the register nearest the mean clock arrival, gives result hold +36.8 ps on the grade
+(grade-s4) and +58.3 ps on 1.1 (rel-5). The shortfall is that of an SoC built as the view check assumes: its registers
+at the view's insertion with 5% variation, no wire delay outside the macro, and the views' arcs taken without a
+derate. The views, constraints and layouts were not changed.
+
+The target was seen to fail on bad inputs on the grade's build: without ``VIEWS_FLAT_PERIOD`` the view check stops on
+the delivered constraints ("clocks clk at 833 ps without the environment, this check at 943 ps"); with a sign-off
+folder that has no ``FF.spef`` it stops with "missing sign-off's FF parasitics"; with 1.1's sign-off folder beside the
+grade's layout, "was not run on the current build/vfu_1200/final.def"; and with 1.1's SPEF files beside the grade's
+sign-off report, the flat sessions stop on the timer's "Warning 1648: ... instance hold9753:A not found". Each
+run failed (make: Error 1).

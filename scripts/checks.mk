@@ -157,7 +157,11 @@ GRADE_TILE_LAYOUT = $(call latest,$(GRADE_TILE_BUILD)/final.def $(GRADE_TILE_BUI
 GRADE_TOP_LAYOUT = $(call latest,$(GRADE_TOP_BUILD)/final.def $(GRADE_TOP_BUILD)/place.def)
 grade_design_tile = $(GRADE_TILE_DESIGN)
 grade_design_top = $(GRADE_TOP_DESIGN)
-grade_settings = --settings flow/$(1)/settings.tcl $(addprefix --settings ,$(wildcard flow/$(1)/settings_1200.tcl))
+GRADE_SETTINGS ?= 1200
+GRADE_TOP_FLOORPLAN ?= $(GRADE_TOP_BUILD)/floorplan.def
+GRADE_TOP_CHAINS ?= $(GRADE_TOP_BUILD)/reports/scan_chains.txt
+GRADE_CHECKS_NAME ?= own-checks-1200
+grade_settings = --settings flow/$(1)/settings.tcl $(addprefix --settings ,$(wildcard flow/$(1)/settings_$(GRADE_SETTINGS).tcl))
 
 # the functional constraints fall back to 943 ps without the grade's period in the environment, so every check that
 # reads them gets it
@@ -174,8 +178,8 @@ own-checks-1200:
 	  echo "== $$check"; \
 	  $(checks_make) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks-1200: failed:$$failed"; exit 1; fi; \
-	echo "own-checks-1200: all passed"
+	if [ -n "$$failed" ]; then echo "$(GRADE_CHECKS_NAME): failed:$$failed"; exit 1; fi; \
+	echo "$(GRADE_CHECKS_NAME): all passed"
 
 scan-shift-1200-tile:
 	python3 scripts/scan_shift.py prepare --level vfu_tile --out $(CHECKS_DIR)/scan_vfu_tile_1200 --top vfu_tile \
@@ -186,7 +190,7 @@ scan-shift-1200-tile:
 
 scan-shift-1200-top:
 	python3 scripts/scan_shift.py prepare --level vfu --out $(CHECKS_DIR)/scan_vfu_1200 --top vfu \
-	  --netlist $(GRADE_TILE_NETLIST) --netlist $(GRADE_TOP_NETLIST) --report $(GRADE_TOP_BUILD)/reports/scan_chains.txt \
+	  --netlist $(GRADE_TILE_NETLIST) --netlist $(GRADE_TOP_NETLIST) --report $(GRADE_TOP_CHAINS) \
 	  --block vfu_tile=$(GRADE_TILE_BUILD)/reports/scan_chains.txt --model models/fakeram_256x128.v --icg-model $(CHECKS_ICG_MODEL)
 	$(call simulate_threads,$(CHECKS_DIR)/scan_vfu_1200/sources.f,scan_shift_tb,$(CHECKS_DIR)/scan_vfu_1200/simulation.log)
 	python3 scripts/scan_shift.py judge --level vfu --out $(CHECKS_DIR)/scan_vfu_1200 --log $(CHECKS_DIR)/scan_vfu_1200/simulation.log
@@ -203,7 +207,7 @@ floorplan-targets-1200:
 	@status=0; \
 	python3 scripts/check_layout.py $(call grade_settings,vfu_tile) --floorplan $(GRADE_TILE_BUILD)/floorplan.def \
 	  --placed $(GRADE_TILE_LAYOUT) || status=1; \
-	python3 scripts/check_top_floorplan.py $(call grade_settings,vfu) --floorplan $(GRADE_TOP_BUILD)/floorplan.def \
+	python3 scripts/check_top_floorplan.py $(call grade_settings,vfu) --floorplan $(GRADE_TOP_FLOORPLAN) \
 	  --placed $(GRADE_TOP_LAYOUT) --tile-lef $(GRADE_TILE_BUILD)/abstract/vfu_tile.lef || status=1; \
 	python3 scripts/check_cells.py --tile $(GRADE_TILE_NETLIST) --top $(GRADE_TOP_NETLIST) $(call grade_settings,vfu_tile) || status=1; \
 	exit $$status
@@ -222,3 +226,45 @@ check-views-1200:
 	$(grade_environment) python3 scripts/check_views.py --views $(GRADE_VIEWS) --tile-views $(GRADE_TILE_VIEWS) \
 	  --constraints constraints/vfu_func.sdc --clock-period $(GRADE_PERIOD) --signoff $(GRADE_TOP_SIGNOFF) \
 	  --layout $(GRADE_TOP_BUILD)/final.def --timer "$(STA)" --out $(CHECKS_DIR)/views_1200
+
+# the top's timing views against flat timing on sign-off's own parasitics, for any configuration with views and a
+# sign-off run of the same layout, for example
+#   make views-flat VIEWS_FLAT_NAME=vfu_1200 VIEWS_FLAT_VIEWS=build/views/vfu_1200 \
+#     VIEWS_FLAT_TILE_VIEWS=build/views/vfu_tile_1200/vfu_tile VIEWS_FLAT_PERIOD=833
+VIEWS_FLAT_NAME ?= vfu
+VIEWS_FLAT_VIEWS ?= $(VIEWS_DIR)
+VIEWS_FLAT_TILE_VIEWS ?= $(VIEWS_FLAT_VIEWS)/vfu_tile
+VIEWS_FLAT_SIGNOFF ?= build/signoff/$(VIEWS_FLAT_NAME)
+VIEWS_FLAT_LAYOUT ?= build/$(VIEWS_FLAT_NAME)/final.def
+VIEWS_FLAT_PERIOD ?=
+VIEWS_FLAT_JOBS ?= 4
+
+.PHONY: views-flat
+
+views-flat:
+	$(if $(VIEWS_FLAT_PERIOD),VFU_CLOCK_PERIOD_PS=$(VIEWS_FLAT_PERIOD)) python3 scripts/check_views_signoff.py \
+	  --views $(VIEWS_FLAT_VIEWS) --tile-views $(VIEWS_FLAT_TILE_VIEWS) --constraints constraints/vfu_func.sdc \
+	  --signoff $(VIEWS_FLAT_SIGNOFF) --layout $(VIEWS_FLAT_LAYOUT) $(if $(VIEWS_FLAT_PERIOD),--clock-period $(VIEWS_FLAT_PERIOD)) \
+	  --timer "$(STA)" --jobs $(VIEWS_FLAT_JOBS) --out $(CHECKS_DIR)/views_flat/$(VIEWS_FLAT_NAME)
+
+# the release 1.1 checks on the base with spare cells, and then on its metal revision, with the same scripts as the
+# grade's on their own databases, sign-off runs and views at 943 ps, each into a folder of its own; the metal revision
+# keeps the spare top's floorplan, chains and tile
+spare_checks = GRADE_PERIOD=943 GRADE_SETTINGS=none GRADE_TILE_BUILD=build/vfu_tile_spare \
+  GRADE_TILE_DESIGN=designs/vfu_tile_spare.json GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_spare \
+  GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_spare/vfu_tile
+.PHONY: own-checks-spare own-checks-eco2
+
+own-checks-spare:
+	@status=0; \
+	$(checks_make) own-checks-1200 $(spare_checks) CHECKS_DIR=$(CHECKS_DIR)/spare GRADE_CHECKS_NAME=own-checks-spare \
+	  GRADE_TOP_BUILD=build/vfu_spare GRADE_TOP_DESIGN=designs/vfu_spare.json GRADE_TOP_SIGNOFF=build/signoff/vfu_spare \
+	  GRADE_VIEWS=$(VIEWS_DIR)/vfu_spare || status=1; \
+	$(checks_make) check-spares CHECKS_DIR=$(CHECKS_DIR)/spare || status=1; \
+	exit $$status
+
+own-checks-eco2:
+	$(checks_make) own-checks-1200 $(spare_checks) CHECKS_DIR=$(CHECKS_DIR)/eco2 GRADE_CHECKS_NAME=own-checks-eco2 \
+	  GRADE_TOP_BUILD=build/vfu_eco2 GRADE_TOP_DESIGN=build/vfu_eco2/vfu_eco2.json GRADE_TOP_SIGNOFF=build/signoff/vfu_eco2 \
+	  GRADE_TOP_FLOORPLAN=build/vfu_spare/floorplan.def GRADE_TOP_CHAINS=build/vfu_spare/reports/scan_chains.txt \
+	  GRADE_VIEWS=$(VIEWS_DIR)/vfu_eco2

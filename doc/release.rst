@@ -6,7 +6,8 @@ the macro: both levels implemented again from RTL with release 1.2's function an
 replacement for the 1.1 and 1.2 top. One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
 build folder (run rel-10, 119 minutes) built the 1.1 levels, the release 1.2 ECO and the grade's two
 levels, wrote the views of all three releases, ran the sign-off command with its release bars on all five
-configurations and then the project's own checks of each release.
+configurations and then the project's own checks of each release. Every configuration gave SIGNOFF PASS, and every
+own check of the three releases passed.
 
 The grade
 ---------
@@ -20,17 +21,20 @@ The grade
   sets to 833 ps from ``VFU_CLOCK_PERIOD_PS``; no exception was added.
 * The grade keeps the 1.1 floorplans. Its top LEF equals ``views/vfu.lef`` and its tile LEF ``views/vfu_tile.lef``
   byte for byte; the tile's outline, place in the column and pins are unchanged.
-* The closure took one round at the top (``runs/grade-closure.rst``): its repairs aim at 40 ps of setup, and hold
-  repair may not take a setup path below 40 ps, so that the port paths keep the room that the timing views need
-  (``flow/vfu/settings_1200.tcl``). The tile needed none after its trial at 833 ps.
+* The closure started from a trial at 833 ps (grade-t1) whose path classes were built from every 1.1 endpoint under
+  110 ps of slack (grade-c1, ``runs/grade-trial.rst``), and took one round at the top, grade-r1
+  (``runs/grade-closure.rst``): its repairs aim at 40 ps of setup, and hold repair may not take a setup path below
+  40 ps, so that the port paths keep the room that the timing views need (``flow/vfu/settings_1200.tcl``). The tile
+  needed none after its trial. The grade review's findings G1 to G4 are each covered by a run
+  (``doc/design_review.rst``).
 * ``signoff/vfu_tile_1200.toml`` and ``signoff/vfu_1200.toml`` include the levels' locked limits, give ``clk`` 833 ps
   in their design descriptions, hold the LEFs and the grade's committed timing views equal to the built ones, and
   bound each level's power at the workload to 10% over its 833 ps scaling of 1.1's.
 
 Releases 1.1 and 1.2 are unchanged: ``make signoff`` rebuilds their final DEFs byte for byte (the same SHA-256 as a
-build of e0a9de1, the commit of release 1.2), and their timing views, LEFs, netlists and parasitics equal those of
-e0a9de1. Their GDS files differ only in the date records, and their delivered functional constraints now set the
-period in the variable (943 ps) where 1.2 wrote the number.
+build of e0a9de1, the commit of release 1.2, run rel8-b), and their timing views, LEFs, netlists and parasitics equal
+those of e0a9de1. Their GDS files differ only in the date records, and their delivered functional constraints now set
+the period in the variable (943 ps) where 1.2 wrote the number.
 
 Verdicts
 --------
@@ -90,7 +94,11 @@ Those of release 1.2 stand for the grade too. In addition:
 * The grade's margins are thinner than 1.1's: flat hold at FF is +3.9 ps inside the tile column (1.1: +7.7 ps), and
   the timing-view check passes result setup with +8.4 ps and sample setup with +14.2 ps at SS (1.1: +53.2 ps on its
   worst port).
-* The views' margins against sign-off's own parasitics (``runs/views-flat.rst``) were measured on 1.1 only.
+* The views' margins against sign-off's own parasitics (``runs/views-flat.rst``) were measured on 1.1 only at the
+  release. Measured since on the grade (views-2), every synchronous input keeps a positive margin, but result hold at
+  FF falls short by 0.6 ps at ``res_data[90]``, because the views' clock-to-output arcs carry no derate. Releases 1.1
+  and 1.2 fall short the same way, by 1.9 ps and 1.8 ps (views-3). This is a miss of the timing views
+  (``doc/integration.rst``, Timing view check).
 * The grade takes 11.5% more power and supply current than 1.1 at the workload (``doc/integration.rst``, Power).
 
 Release 1.2
@@ -101,6 +109,9 @@ sample port as a functional ECO on the final database of the release 1.1 top. On
 SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder (run rel-8, 65 minutes) rebuilt both
 1.1 levels, applied the ECO to the top's final database, wrote the views of both releases, ran the sign-off command
 with its release bars on ``vfu_tile``, ``vfu`` and ``vfu_eco1`` and then the project's own checks of both releases.
+Every level gave SIGNOFF PASS, and every own check of both releases passed. rel-9, a plain ``make signoff`` from a
+fresh clone of 08c2030 (72 minutes), rebuilt the same three layouts and passed again, with the ECO's timing-view
+check among its own checks (``runs/release-1.rst``).
 
 The change
 ----------
@@ -113,7 +124,9 @@ The output buffer's assertions also wait for a reset to have acted, which change
 The RTL, model and testbench of 1.1 stay in the repository as they are, and ``make`` still rebuilds the 1.1 databases
 of both levels unchanged. The change is held as patches in ``eco/eco1``, applied to a copy under ``build/``. The
 patched top is synthesized by the project's synthesis script, and ``flow/vfu/eco1.tcl`` patches the 1.1 top's final
-database to that netlist: two gates added, one removed, nine nets rerouted, no repair (``runs/eco1.rst``).
+database to that netlist with ``flow/common/functional_patch.py``, placing on fill and routing incrementally: two
+gates added, one removed, nine nets rerouted, no repair (``runs/eco1.rst``). The model has 346 tests on the release
+1.2 sources, and the twelve runs of the top bench carry the filler scenarios.
 
 Verdicts
 --------
@@ -163,10 +176,14 @@ and the top's new timing views, GDS, netlists, parasitics and constraints from `
 Known limitations
 -----------------
 
-Those of release 1.1 stand, but for the random-start assertion, which release 1.2's RTL no longer has (the 1.1 RTL
-in ``rtl/`` keeps it). The timing-view check was not among the own checks of rel-8; run afterwards on rel-8's build
-(``make check-views-eco1``), it passed with 1.1's figures. The other margins of ``doc/integration.rst`` were measured
-on 1.1 only. The bench's filler scenarios start after a core reset, not from power-on, and the bench
+Those of release 1.1 stand, but for the random-start assertion: an RTL run of release 1.1 from a random start can trip
+the output buffer's assertion before the reset acts, and release 1.2's RTL gates the assertions on a reset having
+acted (``eco/eco1/01a-rtl-assertion-reset.patch``). The 1.1 RTL in ``rtl/`` keeps it, and netlists carry no
+assertions, so gate simulation is not affected. The timing-view check was not among the own checks of rel-8; run
+afterwards on rel-8's build (``make check-views-eco1``) and in rel-9, it passed with 1.1's figures (op setup +53.2 ps
+at SS, result hold +12.7 ps at FF). The other margins of ``doc/integration.rst`` were measured on 1.1 only at the
+release; the margins against sign-off's own parasitics, measured since (views-3), are 1.1's within 0.1 ps, result hold
+at FF falling short by 1.8 ps. The bench's filler scenarios start after a core reset, not from power-on, and the bench
 does not check the cycle at which a LOADC writes a word behind fillers or how many beats the port takes behind a
 stopped head, which the specification leaves free.
 
@@ -177,6 +194,13 @@ Release 1.1 of the Wattlebird-VFU hard macro is commit c147dea, tagged ``v1.1``.
 one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder (run rel-6, 95
 minutes) built both levels to GDS through the eco stage, wrote the hand-off views, ran the sign-off command with its
 release bars on both levels and then the project's own checks, every one of which passed.
+
+The design was first signed off at commit 450f297 by run rel-5, a ``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh clone with an empty build folder (96 minutes). It built both levels to GDS through the eco stage, wrote the
+hand-off views, ran the sign-off command on each level and then the own checks: SIGNOFF PASS on both levels, and every
+own check passed. rel-7, a plain ``make signoff`` of 3ccb540 with the timing-view check's new flat part, rebuilt the
+same layouts and gave SIGNOFF PASS on both levels with every own check passing again (105 minutes,
+``runs/release-1.rst``).
 
 Changes from 1.0
 ----------------
@@ -229,9 +253,12 @@ Known limitations
 Those of release 1.0 below stand, with these figures renewed: the views' hold arcs at the input ports read a median of
 36.8 ps (FF) looser than the sign-off run of the same layout, and output hold through the views reads 54.7 ps tighter
 (rel-5, ``doc/integration.rst``). The top's input ports carry 8 ps of hold repair beyond its other paths, which took
-13 ps of the sample port's setup margin at SS (+95.4 ps). The sign-off command's mutant check once failed to start
-its first bench while the coverage check built beside it ("Text file busy"); a repeat in ``make signoff`` would show
-as an error of that check.
+13 ps of the sample port's setup margin at SS (+95.4 ps). The sign-off command's mutant check once failed to start its
+first bench while the coverage check built beside it ("Text file busy"), in the CI run of bd0ae6f. CI now runs it in a
+sign-off run of its own, while ``make signoff`` still runs every check of a level together, so a repeat there would
+show as an error of that check, not as a pass. Measured since on rel-10's build of the same layouts (views-3), result
+hold at FF through the views falls short by up to 1.9 ps at 24 outputs, with the specification's derate on sign-off's
+parasitics, because the views' clock-to-output arcs carry no derate (``doc/integration.rst``, Timing view check).
 
 Release 1.0
 ===========

@@ -195,7 +195,7 @@ ci-gplace-checks:
 	python3 scripts/check_layout.py --settings flow/vfu_tile/settings.tcl $(if $(GRADE),--settings flow/vfu_tile/settings_$(GRADE).tcl) \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/gplace.def
 
-ci: model-test signoff-function eco1-function ci-flow prove-tile early ci-top-flow ci-grade-flow
+ci: model-test signoff-function eco1-function eco2-function ci-flow prove-tile early ci-top-flow ci-grade-flow
 
 # layout picture of a saved stage, drawn by OpenROAD without a display
 picture:
@@ -241,11 +241,11 @@ worst-paths-1200:
 	python3 scripts/worst_paths.py --run vfu_tile_1200=build/signoff/vfu_tile_1200 --run vfu_1200=build/signoff/vfu_1200 \
 	  --label "$(or $(RUN),$$(git rev-parse --short HEAD))" --out runs/worst-paths-1200.rst
 
-# every level to GDS from a clean checkout, the release 1.2 eco on the top's final database, the 1.2 GHz grade of
-# both levels, the sign-off command on each (tiles first), then the own checks of 1.1, of the eco and of the grade
-# the two releases' layouts build side by side (4 threads for a tile, 8 for a top); the patched 1.2 sources come first,
-# since both chains read them
-.PHONY: signoff-builds build-releases build-grade
+# every level to GDS from a clean checkout: releases 1.1 and 1.2 (the 1.2 eco on the 1.1 top's final database), the
+# 1.2 GHz grade, and release 1.4 (the spare base and the metal-only eco on its top's final database). The three chains
+# build side by side (4 threads for a tile, 8 for a top), and then each signs off its levels, tiles first, and runs
+# its own checks; the patched 1.2 sources come first, since every chain reads them
+.PHONY: signoff-builds build-releases build-grade build-spare signoff-releases signoff-grade signoff-spare
 build-releases:
 	$(MAKE) LEVEL=vfu_tile final abstract
 	$(MAKE) LEVEL=vfu final
@@ -255,19 +255,44 @@ build-grade:
 	$(MAKE) LEVEL=vfu_tile GRADE=1200 final abstract
 	$(MAKE) LEVEL=vfu GRADE=1200 final
 	$(MAKE) grade-views
+build-spare:
+	$(MAKE) LEVEL=vfu_tile VARIANT=spare final abstract
+	$(MAKE) LEVEL=vfu VARIANT=spare final
+	$(MAKE) spare-views
+	$(MAKE) eco2-views
 signoff-builds:
 	mkdir -p build
 	$(MAKE) eco1-source
 	$(MAKE) build-releases > build/logs-build-releases.log 2>&1 & releases=$$!; \
-	  $(MAKE) build-grade > build/logs-build-grade.log 2>&1; grade=$$?; wait $$releases; releases=$$?; \
-	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log; test $$releases = 0 -a $$grade = 0
+	  $(MAKE) build-grade > build/logs-build-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) build-spare > build/logs-build-spare.log 2>&1; spare=$$?; \
+	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; \
+	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log build/logs-build-spare.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0
+
+# each chain's sign-off runs and own checks all run, whatever an earlier one gave; 5 jobs a run keeps the three
+# chains within the machine's cores
+SIGNOFF_LANE_JOBS ?= 5
+signoff_lane = status=0; \
+  for name in $(1); do \
+    signoff run signoff/$$name.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name || status=1; \
+  done; \
+  for checks in $(2); do \
+    $(MAKE) $$checks || status=1; \
+  done; \
+  exit $$status
+signoff-releases:
+	$(call signoff_lane,vfu_tile vfu vfu_eco1,own-checks own-checks-eco1)
+signoff-grade:
+	$(call signoff_lane,vfu_tile_1200 vfu_1200,own-checks-1200)
+signoff-spare:
+	$(call signoff_lane,vfu_tile_spare vfu_spare vfu_eco2,own-checks-spare own-checks-eco2)
 
 signoff: signoff-builds
-	signoff run signoff/vfu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_tile
-	signoff run signoff/vfu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu
-	signoff run signoff/vfu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_eco1
-	signoff run signoff/vfu_tile_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_tile_1200
-	signoff run signoff/vfu_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vfu_1200
-	$(MAKE) own-checks
-	$(MAKE) own-checks-eco1
-	$(MAKE) own-checks-1200
+	$(MAKE) signoff-releases > build/logs-signoff-releases.log 2>&1 & releases=$$!; \
+	  $(MAKE) signoff-grade > build/logs-signoff-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) signoff-spare > build/logs-signoff-spare.log 2>&1; spare=$$?; \
+	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; \
+	  grep -h "^SIGNOFF \|all passed\|: failed:" build/logs-signoff-releases.log build/logs-signoff-grade.log \
+	    build/logs-signoff-spare.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0

@@ -16,7 +16,7 @@ cases:
 	python3 tests/gen_tile_cases.py
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_functional_patch.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_functional_patch.py tests/test_check_spares.py
 
 $(BENCH_TILE_BINARY): $(BENCH_TILE_SOURCES)
 	mkdir -p $(BENCH_TILE_DIR)

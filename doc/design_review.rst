@@ -172,3 +172,78 @@ is covered by a run of the grade.
      - The integration notes give the grade's power, supply current and static drop beside 1.1's
        (``doc/integration.rst``, Power), and the grade's configurations bound its power at the workload.
      - the grade's power and IR checks in the release run rel-10
+
+Review of the spare base and the metal-only change
+--------------------------------------------------
+
+The plan of release 1.4 (spare cells in both levels at 943 ps, and a metal-only change of the top: ``op_ready`` low
+under pause, and the metal revision in ``PARAM`` bits 7:4) was reviewed against the requirements, the plan and the
+built design's RTL, scripts and sign-off figures. Each finding is a case that failed in the plan as first written,
+and each is covered by a run or test of the release. F1 and F2 are findings of the review of release 1.3 that this
+release takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flip-flops off the chains or with a tied clock fail the release 1.1 own checks. The chains are stitched
+       right after the first global placement, so eight spare flip-flops added after it leave "3648 of 3656 scan
+       flip-flops on chains", and a tied clock fails flat timing's every-register-clocked item and the clock
+       arrival check.
+     - high
+     - Spare flip-flops are scan flip-flops clocked by ``clk``, with scan enable on ``scan_en``, D tied and no
+       dont_touch, created before the chains are stitched; the spare check confirms chain and clock.
+     - ``make own-checks-spare``: the release 1.1 checks and the spare check on both levels' placed and final
+       layouts
+   * - S2
+     - The pause term at the late end of ``op_ready``'s cone takes the op port's view margin: +86.8 ps at sign-off
+       and +53.2 ps through the views (release 1.1), and a spare AND2 (about 30 ps at SS) plus the detour to it
+       leaves about 20 ps unless the spare sits within about 10 um. A Vt swap or resize is a base-layer change.
+     - medium
+     - The term enters at the op buffer's enable, off the ``op_valid`` path; a two-input spare gate stands within
+       10 um of the ``op_ready`` register (plan, Spare cells).
+     - the metal revision's sign-off timing and timing-view check (``make own-checks-eco2``), and the spare check's
+       anchor item
+   * - S3
+     - "No op accepted under pause" cannot hold with ``op_ready`` from a flip-flop: the synchronised pause rises at
+       edge k and issue holds from cycle k, but ``op_ready`` was registered at k from pause 0, so an op offered
+       then is accepted.
+     - medium
+     - ``op_ready`` is low from the first edge after the synchronised pause rises; one op can be accepted in the
+       first paused cycle, waits and counts (interface, Op port under pause).
+     - the top bench's ``ring`` run, cases of an op offered in the cycle before, in and after the first paused
+       cycle
+   * - S4
+     - A ring reset that cuts a ``CTRL`` write now closes the op port: the data byte is taken as the node leaves its
+       synchronised reset, ``CTRL.pause`` is set for one ring cycle and then cleared, and ``op_ready`` falls for
+       about 11 to 13 cycles in mid-traffic.
+     - medium
+     - Specified (interface, Op port under pause), and checked with a bound.
+     - the ``ring`` run's mid-frame ring reset: the core sees pause for 10 cycles, ``op_ready`` low in exactly
+       those cycles shifted by one
+   * - S5
+     - New bench runs fail the bench check, which takes at most twelve runs within 40 s; release 1.2's bench
+       already has twelve.
+     - low
+     - The new scenarios are folded into the existing runs.
+     - the metal revision's sign-off bench check (12 runs)
+   * - F1
+     - The timing views' margins against sign-off's own parasitics were measured on release 1.1 only, while the
+       grade's result setup through its views is +8.4 ps.
+     - medium
+     - Measured on the grade, the spare base and the metal revision (``make views-flat``); the views'
+       clock-to-output arcs carry no derate, so result hold at FF falls short by up to 1.9 ps when the SoC applies
+       none to them. The shortfall stands in signoff/pending as a miss.
+     - runs views-2, views-3 and views-4 (``runs/views-flat.rst``)
+   * - F2
+     - The README had grown into a release history.
+     - low
+     - The README keeps the design, one picture, the targets table and how to build; the history is in the release
+       notes.
+     - ``README.md``, ``doc/release.rst``

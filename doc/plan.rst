@@ -239,6 +239,60 @@ Tile: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Top: the same lower 
 straps over the whole macro, joined through M7. The static drop limit of 3% is shared: 2.4% for the top, with 3.5 mW
 for each SRAM, and 0.6% inside a tile.
 
+Spare cells
+-----------
+
+Release 1.4 builds both levels again at 943 ps as a base that carries spare cells (``vfu_tile_spare``,
+``vfu_spare``), so that a late fix can be made in the metal and via masks alone. The function is release 1.2's, and
+the flow adds the spares, not the RTL.
+
+Each cluster holds the same 18 cells. Inverters, buffers and two-input NAND, NOR, AND and OR gates make any small
+function, AOI21 and OAI21 give a select or a gated term in one stage, and XOR a compare or parity bit. The kit has no
+multiplexer, so an AOI21 or OAI21 with an inverter stands in for one. Two scan flip-flops take a new register or a
+retimed one, and a tie-low and a tie-high cell hold the gates' inputs and give a constant to a fix that needs one.
+
+==========================  ======  ============================================================================
+cell                        count   use
+==========================  ======  ============================================================================
+``INVx2``                   2       inversion, a multiplexer's select
+``BUFx2``                   2       a repeater on a long new wire
+``NAND2x1``, ``NOR2x1``     2 each  any two-input function, decode trees
+``AND2x2``                  2       a gated enable
+``OR2x2``                   1       a merged term
+``AOI21x1``, ``OAI21x1``    1 each  a select or a gated term in one stage
+``XOR2xp5``                 1       a compare or parity bit
+``SDFHx1``                  2       a new register, on the scan chains
+``TIELOx1``, ``TIEHIx1``    1 each  the cluster's tied inputs, a constant
+==========================  ======  ============================================================================
+
+The count is of the order of 1 to 2% of each level's cells. The tile's clusters stand on a 6 x 3 grid over its core,
+whose cells are 17.15 x 17.10 um, so that no register is more than a cell's half-diagonal (12.1 um) from a cluster,
+and two more each stand beside the sequencer and the accumulators' control: 22 clusters, 396 cells, 1.8% of the
+tile's 21,900 cells. The top's grid has cells of 33 x 50 um, whose five columns fall on the west strip, the tile
+column and the east strip. Only a cell that holds registers gets a cluster, 27 of them, and eight more stand beside
+issue, the ring node (two), the snapshot, the sample port's head buffer, the collector, the output buffer's
+``beat_taken`` register and the op buffer's ``op_ready`` register: 35 clusters, 630 cells, 1.9% of the top's 33,600
+cells. The spares are counted apart from the function's cells in every cell figure.
+
+A cluster stands at the centre of its grid cell's registers, or of its control group's cells, in two abutting rows,
+fixed. The bound on the distance from any register to the centre of its nearest cluster is 13 um in the tile and
+35 um in the top, a cell's half-diagonal with room for a cluster that is not at its cell's centre. The flow stage
+(``flow/common/spare.tcl``) places the clusters after a first timing-driven global placement and before the chains
+are stitched, since registers move by up to 45 um between the first placement and the timing-driven one. A group
+of one register has its cluster placed again beside it after the last timing-driven placement.
+
+Every gate input is on the cluster's tie-low net, and every output is open. The gates, tie cells and tie nets are
+marked dont_touch, so that no repair or removal step sizes, buffers or removes them. The spare flip-flops are scan
+flip-flops clocked by ``clk``, with their scan enable on ``scan_en`` and D on the tie-low net. They exist before the
+chains are stitched, so that stitching puts them on the chains of ``clk``, and the tree builder reaches them. They
+carry no dont_touch, since that would stop the tree builder.
+
+The op port's next change was expected to touch ``op_ready``'s register, whose port path has 86.8 ps at sign-off and
+53.2 ps through the timing views (release 1.1). A two-input gate on that path takes about 30 ps at SS, and keeping
+10 ps of the view margin leaves 13 ps for the detour to the gate and back. Its 2d um of wire cost about 0.6 ps an um
+at SS (0.2 fF an um on a small driver, and the wire's resistance), which allows d of about 10 um. A two-input spare gate must therefore stand within 10 um of the
+``op_ready`` register, and the op buffer's cluster is placed beside it for that.
+
 RTL freeze
 ----------
 

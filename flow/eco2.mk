@@ -8,6 +8,9 @@ ECO2_DESIGN := $(ECO2_BUILD)/$(ECO2).json
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
 ECO2_COPIED := rtl model tb tests designs models
 ECO2_VIEWS := build/views/$(ECO2)
+# the clusters whose spares the eco takes, beside the ring node and beside op_ready
+ECO2_RING_SPARES ?= spare_2[589]_*
+ECO2_OP_SPARES ?= spare_34_*
 
 .PHONY: eco2-source eco2-synth eco2 eco2-views eco2-commit-views eco2-picture eco2-bench eco2-function
 
@@ -42,17 +45,10 @@ eco2-commit-views: eco2-views
 	@mkdir -p views/$(ECO2)
 	cp $(foreach corner,$(VIEW_CORNERS),$(ECO2_VIEWS)/vfu/vfu_$(corner).lib) views/$(ECO2)/
 
-# picture of the changed area for the run record
+# pictures of the two changed areas for the run record: the ring node's and the op buffer's spares
+eco2_picture = python3 flow/common/eco_picture.py --def $(ECO2_BUILD)/final.def --start-def build/vfu_spare/final.def \
+  --changes $(ECO2_BUILD)/reports/eco2_changes.txt --highlight $(ECO2_BUILD)/reports/eco2_spares.txt --margin 3 \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 eco2-picture: eco2
-	python3 flow/common/eco_picture.py --def $(ECO2_BUILD)/final.def --start-def build/vfu_spare/final.def \
-	  --changes $(ECO2_BUILD)/reports/eco2_changes.txt --margin 3 --out $(ECO2_BUILD)/eco2_area.png \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-
-# the top testbench on the patched rtl, with the patched cases
-eco2-bench: eco2-source
-	$(MAKE) --no-print-directory -C $(ECO2_SOURCE) -I $(CURDIR) -f tests/bench_top.mk \
-	  BENCH_TOP_BUILD=$(CURDIR)/$(ECO2_BUILD)/bench_top bench-top
-
-# the sign-off command's function checks on the patched copy
-eco2-function: eco2-source
-	signoff run signoff/vfu_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/vfu_eco2_function
+	$(eco2_picture) --group '$(ECO2_RING_SPARES)' --out $(ECO2_BUILD)/eco2_ring.png
+	$(eco2_picture) --group '$(ECO2_OP_SPARES)' --out $(ECO2_BUILD)/eco2_op.png

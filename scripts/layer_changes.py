@@ -66,12 +66,31 @@ def layer_of(shape):
     return name
 
 
+def wire_length(wiring):
+    """Length of a net's wire segments, in DEF units, from consecutive points of each segment."""
+    total = 0
+    for segment in re.split(r'\+ ROUTED|\bNEW\b', wiring):
+        segment = re.sub(r'RECT \([^()]*\)', '', segment)
+        points = [point.split() for point in re.findall(r'\(([^()]*)\)', segment)]
+        previous = None
+        for point in points:
+            if len(point) < 2:
+                continue
+            x = point[0] if point[0] != '*' else (previous[0] if previous else point[0])
+            y = point[1] if point[1] != '*' else (previous[1] if previous else point[1])
+            if previous is not None:
+                total += abs(int(x) - int(previous[0])) + abs(int(y) - int(previous[1]))
+            previous = (x, y)
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--before', required=True)
     parser.add_argument('--after', required=True)
     args = parser.parse_args()
     changed_layers = {}
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', open(args.after).read(4096)).group(1))
     for section in ('NETS', 'SPECIALNETS'):
         before = net_wiring(args.before, section)
         after = net_wiring(args.after, section)
@@ -81,7 +100,8 @@ def main():
             if old == new:
                 continue
             layers = set(layer_of(shape) for shape in shapes_of(old) ^ shapes_of(new))
-            print('%s %s: %s' % (section.lower(), name, ' '.join(sorted(layers))))
+            print('%s %s: %.2f um after, %.2f um before, layers %s' % (
+                section.lower(), name, wire_length(new) / units, wire_length(old) / units, ' '.join(sorted(layers))))
             for layer in layers:
                 changed_layers[layer] = changed_layers.get(layer, 0) + 1
     print('layers changed: %s' % ' '.join('%s (%d nets)' % (layer, count) for layer, count in sorted(changed_layers.items())))

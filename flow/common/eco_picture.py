@@ -4,6 +4,7 @@ ones in dashed black frames at their places in the start DEF, and the wires of t
 purple, M5 orange), drawn as SVG and converted to PNG without text."""
 
 import argparse
+import fnmatch
 import re
 import subprocess
 from pathlib import Path
@@ -117,6 +118,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--margin", type=float, default=6.0)
     parser.add_argument("--out", required=True, help="PNG")
+    parser.add_argument("--highlight", help="cells that changed their connections only, by name in the first column")
+    parser.add_argument("--group", default="*", help="the highlighted cells that set the window, as a name pattern")
     args = parser.parse_args()
 
     added, removed, rerouted = [], [], []
@@ -128,6 +131,11 @@ def main():
             removed.append(words[1])
         elif words and words[0] == "rerouted":
             rerouted.append(words[1])
+    if args.highlight:
+        names = [line.split()[0] for line in Path(args.highlight).read_text().splitlines() if line.strip()]
+        added += [name for name in names if fnmatch.fnmatch(name, args.group)]
+        if not added:
+            raise SystemExit("eco picture: no highlighted cell matches " + args.group)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(args.final).read_text(errors="ignore")[:5000]).group(1))
     sizes = read_sizes(args.lef)
 

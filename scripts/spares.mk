@@ -26,3 +26,9 @@ $(SPARE_CHECKS): spares-%:
 	python3 scripts/check_spares.py --level $(spare_level) --def build/$(spare_level)_spare/$(spare_stage).def \
 	  --settings flow/$(spare_level)/settings.tcl --settings flow/$(spare_level)/settings_spare.tcl $(spare_lefs) \
 	  --out $(CHECKS_DIR)/spares/$(spare_level)_$(spare_stage).txt
+
+# where the spares stand in each level's final layout, for the run record
+.PHONY: spare-pictures
+spare-pictures:
+	python3 flow/common/spare_picture.py --def build/vfu_tile_spare/final.def --scale 5 --out build/vfu_tile_spare/spare_cells.png
+	python3 flow/common/spare_picture.py --def build/vfu_spare/final.def --scale 1.5 --out build/vfu_spare/spare_cells.png

@@ -281,6 +281,13 @@ foreach entry $taken_spares {
 }
 close $channel
 
+# the worst setup and hold paths through each spare that the change took, on the extracted wires
+file delete $build/reports/eco2_paths.rpt
+foreach entry $taken_spares {
+  set pin [get_pins -of_objects [get_cells [lindex $entry 0]] -filter "direction == output"]
+  report_checks -through $pin -path_delay min_max -digits 1 >> $build/reports/eco2_paths.rpt
+}
+
 # a metal-only change repairs nothing: a spare that misses timing is replaced by another spare
 dict for {label count} $routing {
   if {$count} {

@@ -86,6 +86,64 @@ vfu_eco1,setup_slack_ns,0.085358
 vfu_eco1,synth_cells,14442
 vfu_eco1,timed_endpoints,22848
 vfu_eco1,wire_length_um,436369
+vfu_eco2,bench_credit_macs_per_cycle,56.008
+vfu_eco2,bench_credit_owed_beats,502
+vfu_eco2,bench_credit_starved_cycles,0
+vfu_eco2,bench_cycles,7115
+vfu_eco2,bench_even_owed_beats,0
+vfu_eco2,bench_even_starved_cycles,0
+vfu_eco2,bench_latency_over_taps,11
+vfu_eco2,bench_macs_per_cycle,64
+vfu_eco2,bench_pattern_macs_per_cycle,56.004
+vfu_eco2,bench_pattern_owed_beats,263
+vfu_eco2,bench_pattern_starved_cycles,0
+vfu_eco2,bench_stall_macs_per_cycle,64
+vfu_eco2,bench_stall_owed_beats,40
+vfu_eco2,bench_stall_starved_cycles,0
+vfu_eco2,bench_steady_from_ns,909.523
+vfu_eco2,bench_steady_to_ns,6461.91
+vfu_eco2,cell_area_um2,4241.12
+vfu_eco2,core_area_um2,103974
+vfu_eco2,die_area_um2,107426
+vfu_eco2,excepted_endpoints,188
+vfu_eco2,exceptions,22
+vfu_eco2,hold_slack_ns,0.007748
+vfu_eco2,max_delays_ns,0.943
+vfu_eco2,period_ns,0.943
+vfu_eco2,power_mw,115.692
+vfu_eco2,setup_slack_ns,0.075478
+vfu_eco2,synth_cells,14405
+vfu_eco2,timed_endpoints,22988
+vfu_eco2,wire_length_um,432320
+vfu_spare,bench_credit_macs_per_cycle,56.008
+vfu_spare,bench_credit_owed_beats,502
+vfu_spare,bench_credit_starved_cycles,0
+vfu_spare,bench_cycles,7115
+vfu_spare,bench_even_owed_beats,0
+vfu_spare,bench_even_starved_cycles,0
+vfu_spare,bench_latency_over_taps,11
+vfu_spare,bench_macs_per_cycle,64
+vfu_spare,bench_pattern_macs_per_cycle,56.004
+vfu_spare,bench_pattern_owed_beats,263
+vfu_spare,bench_pattern_starved_cycles,0
+vfu_spare,bench_stall_macs_per_cycle,64
+vfu_spare,bench_stall_owed_beats,40
+vfu_spare,bench_stall_starved_cycles,0
+vfu_spare,bench_steady_from_ns,909.523
+vfu_spare,bench_steady_to_ns,6461.91
+vfu_spare,cell_area_um2,4241.12
+vfu_spare,core_area_um2,103974
+vfu_spare,die_area_um2,107426
+vfu_spare,excepted_endpoints,188
+vfu_spare,exceptions,22
+vfu_spare,hold_slack_ns,0.007748
+vfu_spare,max_delays_ns,0.943
+vfu_spare,period_ns,0.943
+vfu_spare,power_mw,115.692
+vfu_spare,setup_slack_ns,0.075481
+vfu_spare,synth_cells,14450
+vfu_spare,timed_endpoints,22988
+vfu_spare,wire_length_um,432134
 vfu_tile,bench_cycles,4113
 vfu_tile,bench_latency_over_taps,7
 vfu_tile,bench_macs_per_cycle,8
@@ -116,3 +174,18 @@ vfu_tile_1200,setup_slack_ns,0.04183
 vfu_tile_1200,synth_cells,17643
 vfu_tile_1200,timed_endpoints,18698
 vfu_tile_1200,wire_length_um,121697
+vfu_tile_spare,bench_cycles,4113
+vfu_tile_spare,bench_latency_over_taps,7
+vfu_tile_spare,bench_macs_per_cycle,8
+vfu_tile_spare,cell_area_um2,3475.54
+vfu_tile_spare,core_area_um2,5280
+vfu_tile_spare,die_area_um2,5617.79
+vfu_tile_spare,excepted_endpoints,0
+vfu_tile_spare,exceptions,1
+vfu_tile_spare,hold_slack_ns,0.005792
+vfu_tile_spare,period_ns,0.943
+vfu_tile_spare,power_mw,9.36729
+vfu_tile_spare,setup_slack_ns,0.047462
+vfu_tile_spare,synth_cells,17635
+vfu_tile_spare,timed_endpoints,18830
+vfu_tile_spare,wire_length_um,123324

@@ -135,6 +135,36 @@ result outputs at FF falls short: ``res_data[90]`` has +15.3 ps in the view chec
 is timed flat with the specification's derate on sign-off's parasitics, and 33 result outputs keep less than 5 ps.
 This is a miss of the grade's views, which releases 1.1 and 1.2 share (Timing view check).
 
+Views of release 1.4
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 is a base of both levels at 943 ps with spare cells (``vfu_tile_spare``, ``vfu_spare``) and a metal-only
+revision of its top (``vfu_eco2``, ``doc/release.rst``). Both drop into the place of the 1.1 and 1.2 top at 943 ps:
+the outline, pins, pin order and power grid are 1.1's, and the LEFs of both levels equal ``views/vfu.lef`` and
+``views/vfu_tile.lef`` byte for byte, held so by their sign-off. ``make spare-views`` and ``make eco2-views`` write
+the other views into ``build/views/vfu_tile_spare/``, ``build/views/vfu_spare/`` and ``build/views/vfu_eco2/``.
+
+* The spare base has release 1.2's function. Its timing views are ``views/vfu_spare/`` for the top and
+  ``views/vfu_tile_spare/`` for the tile.
+* The metal revision changes only metal and via masks of the top: every cell, its place and the fill are the spare
+  base's, and the tile is the spare tile. Its top timing views are ``views/vfu_eco2/``, with the spare tile's views.
+  Its GDS, netlists and parasitics are its own; an SoC that takes the revision takes its GDS whole.
+* The timing-view check passes on both (``make own-checks-spare``, ``make own-checks-eco2``): op setup +60.7 ps at SS
+  (the revision +60.4 ps) and result hold +7.6 ps at FF on both.
+
+What the metal revision changes at the ports and ring registers (interface, Op port under pause, and Ring):
+
+* ``op_ready`` falls under pause. It is low from the cycle after the first one in which the core sees ``CTRL.pause``
+  until the cycle after the last one, so one op can still be accepted in the first paused cycle. An SoC that pauses
+  the macro sees its op port close, where releases 1.1 to 1.3 and the spare base took up to two more ops. A ring
+  reset that cuts a write of ``CTRL`` with ``pause`` set can close the op port for 10 or 11 cycles (up to 12 in
+  silicon) in mid-traffic; no op is lost.
+* ``PARAM`` reads ``0x1C``: bits 7:4 give the metal revision, 1, and bits 3:0 E. Releases 1.1 to 1.3 and the spare
+  base read ``0x0C``. Software tells the revisions apart by these bits.
+* Nothing else changes. The paths from ``op_valid`` keep their stages, and the op, sample and result arcs equal the
+  base's within 0.3 ps. The ring inputs' setup arc grows by 26.2 ps at SS (12.8 ps at FF), from the OR2 that now
+  merges ``ring_out[4]``'s next state, against the ring's 4,000 ps budget.
+
 Timing view check
 ^^^^^^^^^^^^^^^^^
 
@@ -216,6 +246,8 @@ release  view check, FF    margin, worst              outputs short
 1.1      +12.7 ps          -1.9 ps, ``res_data[7]``   24 (views-3)
 1.2      +12.7 ps          -1.8 ps, ``res_data[7]``   22 (views-3)
 grade    +15.3 ps          -0.6 ps, ``res_data[90]``  1 (views-2)
+spare    +7.6 ps           -6.4 ps, ``res_data[15]``  36 (views-4)
+eco2     +7.6 ps           -6.4 ps, ``res_data[15]``  36 (views-4)
 =======  ================  =========================  =============
 
 This is a miss of the timing views. An SoC that clocks its capturing registers as the view check does, with no hold

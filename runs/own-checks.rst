@@ -146,3 +146,47 @@ What is new in these checks was seen to fail on bad input, on the same build:
   without the variable it stops with "$core_period is not set to a number before it is used"; with the override
   written as ``[expr ...]`` it stops on the unparsed line; with ``VFU_CLOCK_PERIOD_PS=8x3`` it stops with "not a
   number".
+
+The spare base and the metal revision
+-------------------------------------
+
+``make own-checks-spare`` runs the release 1.1 checks (the grade's targets at 943 ps, each into
+``build/checks/spare/``) on the spare base's databases, sign-off runs spare-s1 and spare-s2 and views, and then the
+spare check; ``make own-checks-eco2`` runs the same release 1.1 checks on the metal revision (eco2-s1) with the spare
+tile, the spare top's floorplan and chains. Runs spare-o1 and eco2-o1, on the working tree that 1f4724f recorded:
+every item passed in both.
+
+* scan shift through every chain: the tile's four chains of 923 flip-flops, the spare flip-flops among them, and the
+  top's eight chains with the tiles on 0 to 3.
+* four-state: no control output unknown after reset, in the spare base's RTL (release 1.2's) and the revision's.
+* floorplan and cell targets: the outlines, the tile's channels and register file, 4,617 scan flip-flops on chains
+  and none off them at the top, SLVT 2.0% of the tile's cells and 2.3% of the top's.
+* flat timing of the whole macro, in both modes: setup +47.5 ps at SS, hold +7.7 ps at FF, every register clocked
+  (3,692 in a tile, 34,162 in all), the same in the spare base and the revision.
+* clock arrival at SS: the top's registers 468.0 to 511.3 ps, SRAMs 470.9 to 488.0 ps, tile pins 278.7 to 298.8 ps.
+* timing views inside SoC registers at 943 ps: op setup +60.7 ps at SS (revision +60.4 ps), result hold +7.6 ps
+  at FF.
+
+The spare check (``make check-spares``, ``scripts/check_spares.py``) passed on the placed and final layouts of both
+levels: the counts by master equal the plan, every register lies within the bound of a cluster (tile 12.13 um of
+13, top 31.19 um of 35), a two-input spare stands 0.29 um from ``op_ready``, and every spare's ties, open outputs,
+chain, scan enable, clock and fixed status are as planned (``runs/spare-base.rst``). It was seen to fail on bad
+inputs, each a copy of a layout with one fault put in (``tests/test_check_spares.py`` repeats the first six):
+
+=================================================  ==========================================================
+bad input                                          failing item and message
+=================================================  ==========================================================
+a spare removed                                    count, cluster mix: "cluster 3: 1 NAND2x1 missing"
+a spare's input left open                          tied inputs: "spare_2_4/A: unconnected"
+a spare's input on a functional net                tied inputs: "spare_2_4/B: on _0001_"
+spare flip-flops off the chain                     scan chains: "spare_5_15: on no chain"
+clusters in the west half only                     register distance: 51.46 um against 30, 532 beyond
+a spare with status PLACED                         status: "spare_1_0: PLACED"
+a gate's output driving a net                      open outputs
+a spare flip-flop's clock tied low                 clock
+its scan enable tied low                           scan enable
+a top spare flip-flop on the ``ring_clk`` chain    scan chains: "whose other flip-flops shift on ring_clk"
+an anchor bound of 0.5 um, or an anchor absent     anchor
+no spares (1.1's layouts)                          count: "no spares found"
+a cut DEF, a missing DEF, an unparsed setting      layout, run
+=================================================  ==========================================================

@@ -71,4 +71,21 @@ grade-o1    both    own        +41.9    0.0       +3.9     --         --     -- 
 rel-10      all     sign-off   +35.2    0.0       +6.5     0          0      --      ab8f8bb, SIGNOFF PASS on all five under --release
 views-2     top     views      --       --        --       --         --     --      grade-s4's build, working tree of 3fb6acf, FAIL (1 output), ``views-flat.rst``
 views-3     top     views      --       --        --       --         --     --      rel-10's build of 1.1 and 1.2, working tree of 3fb6acf, FAIL (24 and 22 outputs), ``views-flat.rst``
+spare-a     top     gplace     --       --        --       --         --     --      before 3c32386, FAIL: 73 clusters against the plan's 40, ``spare-base.rst``
+spare-b     top     place      --       --        --       --         --     --      before 3c32386, FAIL: DPL-0033, spares on the tiles, ``spare-base.rst``
+spare-c     top     GDS        --       --        --       0          0      --      before 3c32386, FAIL: spare check, 56 registers beyond 30 um, ``spare-base.rst``
+spare-d     top     GDS        --       --        --       0          0      --      before 3c32386, FAIL: spare check, 3 registers beyond, ``spare-base.rst``
+spare-e     tile    GDS        +42.5    0.0       +8.6     0          0      --      3c32386, every spare check passes, ``spare-base.rst``
+spare-e     top     GDS        +65.4    0.0       +7.4     0          0      --      3c32386, every spare check passes, ``spare-base.rst``
+spare-s1    tile    sign-off   +47.5    0.0       +5.8     0          0      3475.5  3c32386's flow, SIGNOFF PASS, recorded
+spare-s2    top     sign-off   +75.5    0.0       +7.7     0          0      4241.1  3c32386's flow, FAIL: levels and record only, ``spare-base.rst``
+spare-s3    top     sign-off   +75.5    0.0       +7.7     0          0      4241.1  3c32386's flow, with --record, ``spare-base.rst``
+spare-o1    both    own        +47.5    0.0       +7.7     --         --     --      spare-s1/s2's build, every own check and spare check passes, ``own-checks.rst``
+eco2-1      top     eco        --       --        --       --         1235   --      before 1f4724f, FAIL: router limited to M5 rerouted 6,009 nets, ``eco2.rst``
+eco2-2      top     eco        +65.4    0.0       +7.4     0          0      --      before 1f4724f, FAIL: 4 slew misses on the ~pause wire, ``eco2.rst``
+eco2-3      top     GDS        +65.4    0.0       +7.4     0          0      --      1f4724f, 14 spares rewired, 34 nets rerouted, ``eco2.rst``
+eco2-s1     top     sign-off   +75.5    0.0       +7.7     0          0      4241.1  1f4724f's flow, FAIL: levels and record only, ``eco2.rst``
+eco2-s2     top     sign-off   +75.5    0.0       +7.7     0          0      4241.1  1f4724f's flow, with --record, ``eco2.rst``
+eco2-o1     both    own        +47.5    0.0       +7.7     --         --     --      eco2-s1's build, every own check passes, ``own-checks.rst``
+views-4     top     views      --       --        --       --         --     --      spare-s2's and eco2-s1's builds, FAIL (36 outputs each), ``views-flat.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -191,3 +191,34 @@ folder that has no ``FF.spef`` it stops with "missing sign-off's FF parasitics";
 grade's layout, "was not run on the current build/vfu_1200/final.def"; and with 1.1's SPEF files beside the grade's
 sign-off report, the flat sessions stop on the timer's "Warning 1648: ... instance hold9753:A not found". Each
 run failed (make: Error 1).
+
+The spare base and the metal revision (views-4)
+-----------------------------------------------
+
+Run views-4 made the same measurement on the spare top (``make views-flat VIEWS_FLAT_NAME=vfu_spare
+VIEWS_FLAT_VIEWS=build/views/vfu_spare VIEWS_FLAT_TILE_VIEWS=build/views/vfu_tile_spare/vfu_tile``) and on its
+metal revision (``VIEWS_FLAT_NAME=vfu_eco2``, the revision's views), against the sign-off runs spare-s2 and eco2-s1,
+on the working tree that 1f4724f recorded. The two gave the same figures to 0.1 ps at every interface, since the
+revision changes no path from or to a port. In ps, the view check's slack against the margin left on sign-off's
+parasitics, worst of each interface:
+
+======  =========  ==========  ============  ==========  ===========
+corner  interface  view setup  setup margin  view hold   hold margin
+======  =========  ==========  ============  ==========  ===========
+SS      op         60.7        70.4          145.3       140.5
+SS      sample     73.3        78.6          72.0        41.7
+SS      result     55.8        62.9          53.0        27.1
+SS      ring       5611.8      5613.5        37.9        37.9
+SS      scan       270.6       227.9         51.2        41.6
+FF      op         267.2       274.1         66.9        50.0
+FF      sample     224.4       228.3         21.5        4.6
+FF      result     232.7       240.2         7.6         -6.4
+FF      ring       5783.8      5784.7        13.3        13.2
+FF      scan       490.9       463.7         21.4        12.5
+======  =========  ==========  ============  ==========  ===========
+
+Every input keeps its hold and every port its setup. Hold at the result outputs at FF falls short at 36 outputs, the
+worst ``res_data[15]`` at -6.4 ps, and ``smp_ready`` keeps 4.6 ps. The view check itself gives the result outputs
++7.6 ps at FF, against +12.7 ps on 1.1's views, so the same missing derate now takes more than the margin. Both runs failed
+(make: Error 1, ``check_views_signoff: 36 failed``). The miss stands in ``signoff/pending`` with those of the earlier
+releases.

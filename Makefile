@@ -270,12 +270,20 @@ signoff-builds:
 	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log build/logs-build-spare.log; \
 	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0
 
-# each chain's sign-off runs and own checks all run, whatever an earlier one gave; 5 jobs a run keeps the three
-# chains within the machine's cores
+# each chain's sign-off runs and own checks all run, whatever an earlier one gave; 5 jobs a tile run keeps the three
+# chains within the machine's cores. A top's run holds up to about 18 GB: two side by side reached 36 GB of the
+# machine's 47, and with three the kernel stopped one for want of memory (rel-11), so the tops take turns on one
+# lock, at 8 jobs, while tile runs and own checks go on beside them
 SIGNOFF_LANE_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_TOP_LOCK = build/.signoff-top.lock
 signoff_lane = status=0; \
   for name in $(1); do \
-    signoff run signoff/$$name.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name || status=1; \
+    case $$name in \
+      vfu_tile*) signoff run signoff/$$name.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name ;; \
+      *) flock $(SIGNOFF_TOP_LOCK) signoff run signoff/$$name.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
+           --out build/signoff/$$name ;; \
+    esac || status=1; \
   done; \
   for checks in $(2); do \
     $(MAKE) $$checks || status=1; \

@@ -19,6 +19,8 @@ rel-7       3ccb540      none                  105 min     tile PASS, top PASS, 
 rel-8       e0a9de1      ``--release``         65 min      tile PASS, top PASS, ECO PASS, every own check passes
 rel-9       08c2030      none                  72 min      tile PASS, top PASS, ECO PASS, every own check passes
 rel-10      ab8f8bb      ``--release``         119 min     all five PASS, every own check of three releases passes
+rel-11      677c07f      ``--release``         --          stopped: out of memory with three top runs side by side
+rel-12      5375711      ``--release``         176 min     all eight PASS, every own check of four releases passes
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -125,6 +127,44 @@ checks of every release passed every item, with the grade's flat hold +3.9 ps at
 
 Beside rel-10, a CI run of 2d018a8 (``.ci/run`` with an empty ``HOME`` in a fresh clone, the grade's tile through
 global placement included) passed in 8.2 minutes before rel-10 started.
+
+rel-11 is the first release run of 1.4: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 677c07f with
+an empty build folder. From that commit ``make signoff`` builds the three chains (releases 1.1 and 1.2, the grade,
+and the spare base with its metal revision) side by side, and then signs off each chain's levels and runs its own
+checks, the chains again side by side, each sign-off run at 5 jobs. A first start ended when its machine was shut
+down, after the builds and the three tile runs had passed. It was started again at 00:57 on a new machine of the
+same kind (15 cores, 47 GB, no swap). The builds took 7 minutes, and all eight final DEFs had the same SHA-256 as
+those recorded for each release (below, under rel-12). ``vfu_tile``, ``vfu_tile_1200`` and ``vfu_tile_spare`` gave
+SIGNOFF PASS (29 passed each), and so did ``vfu`` (31 passed), but with the three tops' runs side by side the kernel
+stopped the sign-off command of ``vfu_1200`` for want of memory, after its gatesim check (its process held 11.9 GB).
+Two top runs side by side reached 36 GB, by ``free`` every 5 seconds. The grade's own checks then failed at the
+timing-view check, which reads the top's missing sign-off report; every other own check of the grade passed. The run
+was stopped at 01:50, with ``vfu_eco1``, ``vfu_spare`` and ``vfu_eco2`` not yet judged. 5375711 lets the tops' runs
+take turns on one lock, at 8 jobs, while the tile runs and own checks go on beside them.
+
+rel-12 is the run of release 1.4: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 5375711 with an empty
+build folder, started at 01:52. It took 176 minutes by ``/usr/bin/time`` around the make. The builds
+took 7 minutes, and all eight final DEFs have the same SHA-256 as rel-11's: those of 1.1 to 1.3 equal rel-10's
+(``9b5e4e134b9dc395...``, ``f6eabdea8ed1476e...``, ``1845042212caf263...``, ``e7d0e202a34c1601...``,
+``5796e7b1c551d230...``), and those of the spare base and the revision are ``aa1425028e8f79b4...``
+(``vfu_tile_spare``), ``b76a2a24dc1dd2bb...`` (``vfu_spare``) and ``e14ba4143cae6927...`` (``vfu_eco2``). The three
+tile runs went side by side (12 minutes, with a CI run of 241d8d9 beside them), and the five tops' runs took
+turns at 8 jobs, 27 to 29 minutes each, in the order ``vfu_1200``, ``vfu_spare``, ``vfu``, ``vfu_eco2``, ``vfu_eco1``;
+each chain's own checks ran once its tops were done, the last (1.1's and 1.2's) in 13 minutes. Memory in use, by ``free`` every 10 seconds, peaked at 33.7 GB (a
+top's run and another chain's own checks). The record check held 17 figures of each tile and 31 of each top to
+``runs/signoff.csv``; the frozen checks of both ECOs and all goals passed, with the metal revision's cells added,
+removed, resized and moved at 0 and its nets rerouted at 34. The own checks of every release passed every item,
+the spare check on both spare levels included, with the figures of spare-o1 and eco2-o1 (``runs/own-checks.rst``).
+Its verdict lines::
+
+    SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS vfu_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_1200: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_tile_spare: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_spare: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco2: 32 passed; not applicable: antenna, faults
 
 Figures
 -------

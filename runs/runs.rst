@@ -88,4 +88,6 @@ eco2-s1     top     sign-off   +75.5    0.0       +7.7     0          0      424
 eco2-s2     top     sign-off   +75.5    0.0       +7.7     0          0      4241.1  1f4724f's flow, with --record, ``eco2.rst``
 eco2-o1     both    own        +47.5    0.0       +7.7     --         --     --      eco2-s1's build, every own check passes, ``own-checks.rst``
 views-4     top     views      --       --        --       --         --     --      spare-s2's and eco2-s1's builds, FAIL (36 outputs each), ``views-flat.rst``
+rel-11      all     sign-off   --       --        --       --         --     --      677c07f, stopped: vfu_1200's run killed for want of memory, ``release-1.rst``
+rel-12      all     sign-off   +35.2    0.0       +5.8     0          0      --      5375711, SIGNOFF PASS on all eight under --release
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -1,3 +1,83 @@
+Release 1.4
+===========
+
+Release 1.4 of the Wattlebird-VFU hard macro is commit 5375711, tagged ``v1.4``. It adds a base of both levels at
+943 ps with spare cells designed in (``vfu_tile_spare``, ``vfu_spare``), so that a late fix can be made in the metal
+and via masks alone, and a metal-only revision of its top (``vfu_eco2``) that uses them. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder (run rel-12, 176 minutes) built all eight
+configurations in three chains side by side, ran the sign-off command with its release bars on each (the tiles side
+by side, the tops one at a time, since three top runs together ran the machine out of memory in rel-11) and then the
+own checks of every release. Every configuration gave SIGNOFF PASS, and every own check passed.
+
+The spare base
+--------------
+
+* The tile is built from ``rtl/`` and the top from the release 1.2 sources; the function is release 1.2's, and the
+  locked testbench passes on both levels unchanged. No RTL was changed.
+* Clock and limits are 1.1's: 943 ps, every bar of the specification. The outlines, pins, pin order and power grid are
+  1.1's; both LEFs equal ``views/vfu_tile.lef`` and ``views/vfu.lef``, and the top uses the spare tile.
+* Spare cells, planned in the plan (Spare cells) and placed by ``flow/common/spare.tcl`` in the ``gplace`` stage:
+  clusters of 18 cells (inverters, buffers, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, two scan flip-flops and a
+  tie-low and tie-high cell) on a grid over each core and beside the control logic. The tile has 22 clusters (396
+  cells, 1.81% of its 21,865 cells), the top 35 (630 cells, 1.87% of its 33,626). Every register lies within 13 um
+  (tile) or 35 um (top) of a cluster, and a two-input spare stands 0.29 um from ``op_ready``'s register. The gates'
+  inputs are tied and their outputs open, and the spare flip-flops are on the chains and the clock tree of ``clk``.
+* Against releases 1.1 and 1.2: the tile's setup at SS goes from +48.1 to +47.5 ps and its hold at FF from +8.0 to
+  +5.8 ps; the top's setup from +85.4 to +75.5 ps, hold +7.7 ps; power 9.37 mW a tile and 115.7 mW at the top
+  (+0.2%); SLVT 2.0% and 2.3% (``runs/spare-base.rst``).
+
+The metal revision
+------------------
+
+* The change, specified in the interface (Op port under pause, Ring): ``op_ready`` is low from the cycle after the
+  first one in which the core sees ``CTRL.pause`` until the cycle after the last one, and ``PARAM`` bits 7:4 read the
+  metal revision, 1. Its RTL, bench and case changes are patches in ``eco/eco2``, applied after ``eco/eco1`` to a
+  copy (``make eco2-source``); the bench's new scenarios are folded into its twelve runs.
+* ``flow/vfu/eco2.tcl`` rewires 14 spare gates on the spare top's final database, found by query: an AND2 beside
+  ``op_ready`` gates the op buffer's enable with ``~pause``, and twelve gates and an OR2 beside the ring node add the
+  revision to ``ring_out[4]``'s next state. No cell is added, removed, resized or moved, the fill is kept, and 34 nets
+  are routed again, changing M1 to M7 and V1 to V6 on them; V7, M8, V8 and M9 are held (``runs/eco2.rst``).
+* ``signoff/vfu_eco2.toml`` freezes ports, pins, pin order, outline, clock tree, placement, base layers and those four
+  layers, bounds cells added, removed, resized and moved at 0 and nets rerouted at 34, and proves the rewired netlist
+  against the resynthesized revision RTL. Setup +75.5 ps at SS and hold +7.7 ps at FF, as on the base; the new paths
+  into ``op_ready`` have +294.1 ps of setup.
+
+Releases 1.1 to 1.3 are unchanged: ``make signoff`` rebuilds the final DEFs of ``vfu_tile``, ``vfu``, ``vfu_eco1``,
+``vfu_tile_1200`` and ``vfu_1200`` with the same SHA-256 as rel-10
+(``9b5e4e134b9dc395...``, ``f6eabdea8ed1476e...``, ``1845042212caf263...``, ``e7d0e202a34c1601...`` and
+``5796e7b1c551d230...``). The spare base's and the revision's final DEFs (``aa1425028e8f79b4...``,
+``b76a2a24dc1dd2bb...``, ``e14ba4143cae6927...``) were the same in rel-11 and rel-12, and their rebuilt LEFs and
+Liberty views equal the committed ones (``[[rebuilt]]``). The flow's scripts gained the variant and the spare stage
+with the old behaviour as default.
+
+Verdicts
+--------
+
+The verdict lines of rel-12 (``runs/release-1.rst``)::
+
+    SIGNOFF PASS vfu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS vfu_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_1200: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_tile_spare: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_spare: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS vfu_eco2: 32 passed; not applicable: antenna, faults
+
+Known limitations
+-----------------
+
+* Through the timing views on sign-off's parasitics, result hold at FF falls short by up to 6.4 ps at 36 outputs of
+  the spare base and of the revision (views-4), as by up to 1.9 ps in the earlier releases; the views' clock-to-output
+  arcs carry no derate. It stands in ``signoff/pending`` as a miss (``runs/views-flat.rst``).
+* Only the grid's layers are held by the revision: M1 to M7 change on the 34 rerouted nets, since the router does not
+  keep a rerouted net's old wires.
+* The spare top's worst setup (+75.5 ps, in the sample store) is 10 ps below 1.2's, and its view check's result hold
+  (+7.6 ps at FF) 5 ps below 1.1's.
+* The spares' bounds are measured on this layout only; a register of the top may stand up to 35 um from a cluster.
+* CI adds the revision's function checks; the spare builds, the revision's layout and their sign-off run only in
+  ``make signoff``.
+
 Release 1.3
 ===========
 

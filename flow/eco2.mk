@@ -52,3 +52,12 @@ eco2_picture = python3 flow/common/eco_picture.py --def $(ECO2_BUILD)/final.def 
 eco2-picture: eco2
 	$(eco2_picture) --group '$(ECO2_RING_SPARES)' --out $(ECO2_BUILD)/eco2_ring.png
 	$(eco2_picture) --group '$(ECO2_OP_SPARES)' --out $(ECO2_BUILD)/eco2_op.png
+
+# the top testbench on the patched rtl, with the patched cases
+eco2-bench: eco2-source
+	$(MAKE) --no-print-directory -C $(ECO2_SOURCE) -I $(CURDIR) -f tests/bench_top.mk \
+	  BENCH_TOP_BUILD=$(CURDIR)/$(ECO2_BUILD)/bench_top bench-top
+
+# the sign-off command's function checks on the patched copy
+eco2-function: eco2-source
+	signoff run signoff/vfu_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/vfu_eco2_function

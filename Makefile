@@ -1,6 +1,6 @@
 LEVEL ?= vfu_tile
 # a variant of the macro builds into a folder and a design description of its own: a speed grade (GRADE=1200) at its
-# own period, or the base with spare cells (VARIANT=spare)
+# own period, the base with spare cells (VARIANT=spare), or the respin for power on that base (VARIANT=lp)
 GRADE ?=
 VARIANT ?=
 ifneq ($(GRADE),)
@@ -17,6 +17,17 @@ grade_period_1200 := 833
 ifneq ($(GRADE),)
 VFU_CLOCK_PERIOD_PS := $(or $(grade_period_$(GRADE)),$(error no period for grade $(GRADE)))
 export VFU_CLOCK_PERIOD_PS GRADE
+endif
+
+# the respin's output hold budget at the result port (doc/plan.rst); other builds, and the respin's tile when its top
+# makes it, keep the constraints' default of 0
+result_hold_lp := 65
+ifeq ($(LEVEL)$(VARIANT),vfulp)
+VFU_RESULT_HOLD_PS := $(result_hold_lp)
+export VFU_RESULT_HOLD_PS
+else
+VFU_RESULT_HOLD_PS :=
+unexport VFU_RESULT_HOLD_PS
 endif
 
 include tools/tools.mk
@@ -37,8 +48,12 @@ CORNERS := slow typical fast
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 stage_common = tools/tools.mk $(addprefix flow/common/,setup.tcl report.tcl scan.tcl spare.tcl place.tcl) \
   $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl flow/$(LEVEL)/*_procs.tcl) \
+  $(foreach base,$(variant_bases_$(VARIANT)),$(wildcard flow/$(LEVEL)/settings_$(base).tcl)) \
   $(if $(VARIANT),$(wildcard flow/$(LEVEL)/settings_$(VARIANT).tcl)) \
   $(wildcard constraints/$(LEVEL)_*.sdc)
+
+# settings that a variant's own settings file sources first
+variant_bases_lp := spare
 
 # the top maps the tile and the SRAM by their slow views
 blackboxes_vfu := vfu_tile
@@ -71,7 +86,7 @@ needs_final_vfu := $(TILE_BUILD)/final.gds
 stamps := $(foreach stage,synth $(STAGES) abstract,$(BUILD)/stamps/$(stage).sha)
 $(stamps): $(BUILD)/stamps/%.sha: $$(inputs_%) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) $(settings_$*)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) $(settings_$*)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))$(if $(VFU_RESULT_HOLD_PS), RESULT_HOLD=$(VFU_RESULT_HOLD_PS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages
@@ -142,6 +157,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/lp.mk
 include scripts/spares.mk
 
 .PHONY: test check-top-layout signoff-function eco1-function early ci signoff

@@ -2,8 +2,23 @@
 # them; each sram clock pin is taken off before the tree and hung on the register tree after it
 proc disconnect_sram_clocks {master_name pin_name} {
   foreach inst [instances_of $master_name] {
-    [$inst findITerm $pin_name] disconnect
+    [sram_clock_entry $inst $pin_name] disconnect
   }
+}
+
+# where an sram's clock enters: its own pin, or the clock pin of the clock gate that alone drives it
+proc sram_clock_entry {sram pin_name} {
+  set iterm [$sram findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return $iterm
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] findITerm CLK]
+    }
+  }
+  return $iterm
 }
 
 # buffers of the tree below a clock port, through buffers alone, so that no gated branch is met
@@ -94,9 +109,14 @@ proc hang_sram_clocks {master_name pin_name port buffer_name spacing stage_delay
       lappend report [format "round %d %s: %d buffers from %s (%.1f ps), %.1f um, %.1f ps (%+.1f)" $round \
                         [$sram getName] $stages [$source getName] $arrival $length $reached [expr {$reached - $target}]]
       if {abs($reached - $target) > $tolerance && $round < 4} {
+        # a clock gate before the sram adds its own delay, which the chain's stages do not scale with
+        set entry [sram_clock_entry $sram $pin_name]
+        set entered [clock_arrival "[[$entry getInst] getName]/[[$entry getMTerm] getName]" $corner]
+        set gate_delay [expr {$reached - $entered}]
         remove_sram_chain $sram $pin_name
-        set shown [expr {($reached - $arrival) / $stages}]
-        dict set chains $sram [build_sram_chain $sram $pin_name $sources $target $buffer_name $spacing $shown]
+        set shown [expr {($entered - $arrival) / $stages}]
+        dict set chains $sram [build_sram_chain $sram $pin_name $sources [expr {$target - $gate_delay}] $buffer_name \
+                                 $spacing $shown]
         incr missed
       }
     }
@@ -143,14 +163,20 @@ proc build_sram_chain {sram pin_name sources target buffer_name spacing stage_de
     $buffer setLocation [expr {round($x1 + $share * ($x2 - $x1))}] [expr {round($y1 + $share * ($y2 - $y1))}]
     $buffer setPlacementStatus PLACED
   }
-  $iterm connect $net
+  # a clock gate before the sram stands at the chain's end, beside the sram's pin
+  set entry [sram_clock_entry $sram $pin_name]
+  if {[$entry getInst] ne $sram} {
+    [$entry getInst] setLocation {*}$end
+    [$entry getInst] setPlacementStatus PLACED
+  }
+  $entry connect $net
   return [list $source $arrival $stages [microns [distance $start $end]]]
 }
 
 proc remove_sram_chain {sram pin_name} {
   set block [ord::get_db_block]
   set name [string map {\\ "" . _ / _} [$sram getName]]
-  [$sram findITerm $pin_name] disconnect
+  [sram_clock_entry $sram $pin_name] disconnect
   for {set stage 0} {[set buffer [$block findInst clock_buffer_${name}_$stage]] ne "NULL"} {incr stage} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy [$block findNet clock_net_${name}_$stage]

@@ -7,6 +7,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# a level that sets clock_leaf_slew lets the leaves drive register clock pins at that slew, in ps at the slow corner
+if {[info exists clock_leaf_slew]} {
+  set_max_transition $clock_leaf_slew -clock_path [all_clocks]
+}
+
 # one tree from the west clock pin, skew bounded so that port registers stay near the mean arrival
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter

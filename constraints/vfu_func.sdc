@@ -41,10 +41,15 @@ set_input_delay {*}$core_outside -min 0 $sample_inputs
 set_output_delay {*}$core_outside -max 470 [get_ports smp_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports smp_ready]
 
-# result port
+# result port; the respin for power sets VFU_RESULT_HOLD_PS, the hold in ps that the outputs keep beyond the reference
+# register for an soc that clocks its capture registers at the views' insertion (the plan's output hold budget)
+set result_hold 0
+if {[info exists ::env(VFU_RESULT_HOLD_PS)]} {
+  set result_hold $::env(VFU_RESULT_HOLD_PS)
+}
 set result_outputs [get_ports {res_valid res_tag[*] res_data[*]}]
 set_output_delay {*}$core_outside -max 425 $result_outputs
-set_output_delay {*}$core_outside -min 0 $result_outputs
+set_output_delay {*}$core_outside -min [expr {-$result_hold}] $result_outputs
 set_input_delay {*}$core_outside -max 425 [get_ports res_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports res_ready]
 

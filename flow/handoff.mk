@@ -34,7 +34,7 @@ view_inputs_fast = $(call view_corner_inputs,fast)
 
 $(view_dir)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(view_inputs_$*) || exit 1; echo "THREADS=$(THREADS)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))"; } > $@.new
+	@{ sha256sum $(view_inputs_$*) || exit 1; echo "THREADS=$(THREADS)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))$(if $(VFU_RESULT_HOLD_PS), RESULT_HOLD=$(VFU_RESULT_HOLD_PS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(view_dir)/$(LEVEL).gds: $(view_dir)/stamps/gds.sha
@@ -45,19 +45,36 @@ $(view_dir)/$(LEVEL).lef $(view_dir)/$(LEVEL).v $(view_dir)/$(LEVEL)_physical.v 
 	@mkdir -p $(view_dir)/logs
 	VIEW=layout VIEW_DIR=$(view_dir) $(call place_and_route,flow/common/handoff.tcl,$(view_dir)/logs/layout.log)
 
+# the respin's views take their parasitics from OpenROAD's extraction of the final DEF, as sign-off does; other
+# builds keep the layout tool's
+view_extraction_lp := openroad
+VIEW_EXTRACTION ?= $(view_extraction_$(VARIANT))
+view_spef := $(view_dir)/work/extracted.spef
+extract_macro_lefs_vfu = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_BUILD)/abstract/vfu_tile.lef
+
+$(view_spef): $(view_dir)/stamps/layout.sha flow/common/extract.tcl
+	@mkdir -p $(@D) $(view_dir)/logs
+	EXTRACT_SPEF=$@.new EXTRACT_MACRO_LEFS="$(extract_macro_lefs_$(LEVEL))" openroad -no_init -no_splash -exit \
+	  flow/common/extract.tcl > $(view_dir)/logs/extract.log 2>&1 || { tail -n 20 $(view_dir)/logs/extract.log; exit 1; }
+	mv $@.new $@
+
 # each corner's timing view and parasitics in a session of its own, which writes the spef last
-$(view_dir)/$(LEVEL)_%.lib: $(view_dir)/stamps/%.sha
+$(view_dir)/$(LEVEL)_%.lib: $(view_dir)/stamps/%.sha $(if $(VIEW_EXTRACTION),$(view_spef))
 	@mkdir -p $(view_dir)/logs
-	VIEW=$* VIEW_DIR=$(view_dir) $(call place_and_route,flow/common/handoff.tcl,$(view_dir)/logs/$*.log)
+	VIEW=$* VIEW_DIR=$(view_dir) $(if $(VIEW_EXTRACTION),VIEW_SPEF=$(view_spef)) \
+	  $(call place_and_route,flow/common/handoff.tcl,$(view_dir)/logs/$*.log)
 
 $(view_dir)/$(LEVEL)_%.spef: $(view_dir)/$(LEVEL)_%.lib
 	@test -s $@ || { echo "$@ is missing: remove $< to write both again"; exit 1; }
 
 # the constraints of each mode as delivered; a grade's functional constraints carry its own period
 delivered_period = $(or $(VFU_CLOCK_PERIOD_PS),943)
+delivered_result_hold = $(or $(VFU_RESULT_HOLD_PS),0)
 $(view_dir)/$(LEVEL)_%.sdc: $(view_dir)/stamps/sdc.sha
-	sed -e 's/^set core_period 943$$/set core_period $(delivered_period)/' constraints/$(LEVEL)_$*.sdc > $@.new
+	sed -e 's/^set core_period 943$$/set core_period $(delivered_period)/' \
+	  -e 's/^set result_hold 0$$/set result_hold $(delivered_result_hold)/' constraints/$(LEVEL)_$*.sdc > $@.new
 	if [ $* = func ]; then grep -qx 'set core_period $(delivered_period)' $@.new; fi
+	if [ $* = func -a $(LEVEL) = vfu ]; then grep -qx 'set result_hold $(delivered_result_hold)' $@.new; fi
 	mv $@.new $@
 
 # the abstracts kept in views/, which sign-off holds equal to the ones just built ([[rebuilt]])

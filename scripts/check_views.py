@@ -251,9 +251,12 @@ def read_budgets(path, ports, environment=os.environ):
             continue
         if not re.match(r"set_(input|output)_delay\b", line):
             continue
-        if match := re.fullmatch(r"set_(input|output)_delay \{\*\}\$(\w+) -(max|min) ([0-9.]+) "
+        # a delay is a number, or the negated value of a variable set before (an output hold budget)
+        if match := re.fullmatch(r"set_(input|output)_delay \{\*\}\$(\w+) -(max|min) ([0-9.]+|\[expr \{-\$\w+\}\]) "
                                  r"(?:\$(\w+)|\[get_ports \{([^}]*)\}\]|\[get_ports (\w+)\])", line):
             direction, clock_variable, bound, value, variable, listed, single = match.groups()
+            if negated := re.fullmatch(r"\[expr \{-\$(\w+)\}\]", value):
+                value = -sdc_number(f"${negated.group(1)}", scalars, where)
             listed = listed or single
             if clock_variable not in clocks:
                 raise Miss(f"line {number} of {path}: no clock for ${clock_variable}")
@@ -494,6 +497,8 @@ def main():
     parser.add_argument("--timer", required=True, help="static timing command that runs a Tcl script")
     parser.add_argument("--out", required=True)
     parser.add_argument("--clock-period", type=float, help="period of clk in ps that the constraints must give")
+    parser.add_argument("--delay-derate", type=float, help="percent by which the soc derates the macro's delay arcs, "
+                                                          "early and late, as it derates its own cells")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -621,6 +626,7 @@ def main():
                        f"set variation {uncertainty['variation']:.4f}\n"
                        f"set latency {{{' '.join(f'{clock} {value:.2f}' for clock, value in latency.items())}}}\n"
                        f"set annotations {{{' '.join(annotations)}}}\n"
+                       + (f"set delay_derate {arguments.delay_derate / 100:.4f}\n" if arguments.delay_derate is not None else "") +
                        f"set inputs {{{' '.join(flop_pin for flop, flop_pin in launch if flop_pin not in NO_ARC)}}}\n"
                        f"set outputs {{{' '.join(flop_pin for flop, flop_pin in capture)}}}\n"
                        f"source {os.path.join(os.path.dirname(os.path.abspath(__file__)), 'check_views.tcl')}\n")
@@ -702,6 +708,8 @@ def main():
     print(f"arcs and slack in ps; soc registers at the view's insertion with {sessions[0][6]['variation'] * 100:.0f}% early and late, "
           f"budgets and the clk period of {sessions[0][5]['clk']:g} ps from {arguments.constraints}")
     print(f"delivered constraints {delivered}: clk {delivered_period:g} ps without the environment")
+    if arguments.delay_derate is not None:
+        print(f"the macro's delay arcs derated by {arguments.delay_derate:g}% early and late, as the soc derates its own cells")
     print(f"{'corner':6s} {'interface':9s} {'in':>3s} {'out':>3s} {'budget':>6s} {'setup':>7s} {'hold':>7s} {'clk-q':>7s} "
           f"{'clk-q':>7s} {'slack':>7s} {'slack':>7s} {'signoff':>8s} {'signoff':>8s}")
     print(f"{'':6s} {'':9s} {'':>3s} {'':>3s} {'':>6s} {'arc':>7s} {'arc':>7s} {'late':>7s} {'early':>7s} {'setup':>7s} "

@@ -19,6 +19,12 @@ set_clock_uncertainty -hold [dict get $uncertainty hold] [all_clocks]
 # for hold
 set_propagated_clock [all_clocks]
 
+# an soc that derates every cell delay derates the macro's delay arcs too; the view's checks carry the derate already
+if {[info exists delay_derate]} {
+  set_timing_derate -early -cell_delay [expr {1 - $delay_derate}] [get_cells u_vfu]
+  set_timing_derate -late -cell_delay [expr {1 + $delay_derate}] [get_cells u_vfu]
+}
+
 # the soc's own share of each path, register and wires, is the port's budget: the launching register's clock to
 # output at most, 0 at least, and the capturing register's setup, with no hold
 foreach annotation $annotations {

@@ -126,6 +126,8 @@ def view_check(arguments):
                "--out", out, "--platform", arguments.platform]
     if arguments.clock_period is not None:
         command += ["--clock-period", f"{arguments.clock_period:g}"]
+    if arguments.delay_derate is not None:
+        command += ["--delay-derate", f"{arguments.delay_derate:g}"]
     log = os.path.join(arguments.out, "view_check.log")
     with open(log, "w") as output:
         code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
@@ -143,6 +145,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--clock-period", type=float, help="period of clk in ps that the constraints must give")
     parser.add_argument("--jobs", type=int, default=1, help="timer sessions at a time")
+    parser.add_argument("--delay-derate", type=float, help="percent by which the view check derates the macro's delay arcs")
+    parser.add_argument("--arc-tolerance", type=float, help="most in ps by which a view may ask or give less than flat "
+                                                           "timing on sign-off's parasitics, at every synchronous port")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -282,6 +287,11 @@ def main():
         if margin < 0 and interface not in UNJUDGED:
             failed.append(f"{corner:5s} {direction} {check} {pin}: needs {signoff:.1f} ps beyond its view on sign-off's "
                           f"parasitics, against {slack:.1f} ps of slack in the view check")
+        if (arguments.arc_tolerance is not None and signoff > arguments.arc_tolerance and interface not in UNJUDGED):
+            failed.append(f"{corner:5s} {direction} {check} {pin}: the view is {signoff:.1f} ps optimistic against flat "
+                          f"timing on sign-off's parasitics, more than {arguments.arc_tolerance:g} ps")
+    if arguments.arc_tolerance is not None:
+        print(f"every synchronous port's view within {arguments.arc_tolerance:g} ps of flat timing on sign-off's parasitics")
     for interface, reason in UNJUDGED.items():
         print(f"note  {interface} is shown, not judged: {reason}")
     for line in failed:

@@ -165,7 +165,8 @@ grade_settings = --settings flow/$(1)/settings.tcl $(addprefix --settings ,$(wil
 
 # the functional constraints fall back to 943 ps without the grade's period in the environment, so every check that
 # reads them gets it
-grade_environment = VFU_CLOCK_PERIOD_PS=$(or $(GRADE_PERIOD),$(error no period for the 1.2 GHz grade))
+grade_environment = VFU_CLOCK_PERIOD_PS=$(or $(GRADE_PERIOD),$(error no period for the 1.2 GHz grade)) \
+  $(if $(GRADE_RESULT_HOLD),VFU_RESULT_HOLD_PS=$(GRADE_RESULT_HOLD))
 
 GRADE_OWN_CHECKS := scan-shift-1200-tile scan-shift-1200-top four-state-1200-tile four-state-1200-top \
   floorplan-targets-1200 flat-timing-1200-tile flat-timing-1200-top clock-skew-1200 check-views-1200
@@ -225,7 +226,8 @@ clock-skew-1200:
 check-views-1200:
 	$(grade_environment) python3 scripts/check_views.py --views $(GRADE_VIEWS) --tile-views $(GRADE_TILE_VIEWS) \
 	  --constraints constraints/vfu_func.sdc --clock-period $(GRADE_PERIOD) --signoff $(GRADE_TOP_SIGNOFF) \
-	  --layout $(GRADE_TOP_BUILD)/final.def --timer "$(STA)" --out $(CHECKS_DIR)/views_1200
+	  --layout $(GRADE_TOP_BUILD)/final.def $(if $(GRADE_VIEW_DERATE),--delay-derate $(GRADE_VIEW_DERATE)) \
+	  --timer "$(STA)" --out $(CHECKS_DIR)/views_1200
 
 # the top's timing views against flat timing on sign-off's own parasitics, for any configuration with views and a
 # sign-off run of the same layout, for example
@@ -241,10 +243,16 @@ VIEWS_FLAT_JOBS ?= 4
 
 .PHONY: views-flat
 
+VIEWS_FLAT_RESULT_HOLD ?=
+VIEWS_FLAT_DERATE ?=
+VIEWS_FLAT_TOLERANCE ?=
+
 views-flat:
-	$(if $(VIEWS_FLAT_PERIOD),VFU_CLOCK_PERIOD_PS=$(VIEWS_FLAT_PERIOD)) python3 scripts/check_views_signoff.py \
+	$(if $(VIEWS_FLAT_PERIOD),VFU_CLOCK_PERIOD_PS=$(VIEWS_FLAT_PERIOD)) \
+	  $(if $(VIEWS_FLAT_RESULT_HOLD),VFU_RESULT_HOLD_PS=$(VIEWS_FLAT_RESULT_HOLD)) python3 scripts/check_views_signoff.py \
 	  --views $(VIEWS_FLAT_VIEWS) --tile-views $(VIEWS_FLAT_TILE_VIEWS) --constraints constraints/vfu_func.sdc \
 	  --signoff $(VIEWS_FLAT_SIGNOFF) --layout $(VIEWS_FLAT_LAYOUT) $(if $(VIEWS_FLAT_PERIOD),--clock-period $(VIEWS_FLAT_PERIOD)) \
+	  $(if $(VIEWS_FLAT_DERATE),--delay-derate $(VIEWS_FLAT_DERATE)) $(if $(VIEWS_FLAT_TOLERANCE),--arc-tolerance $(VIEWS_FLAT_TOLERANCE)) \
 	  --timer "$(STA)" --jobs $(VIEWS_FLAT_JOBS) --out $(CHECKS_DIR)/views_flat/$(VIEWS_FLAT_NAME)
 
 # the release 1.1 checks on the base with spare cells, and then on its metal revision, with the same scripts as the
@@ -268,3 +276,25 @@ own-checks-eco2:
 	  GRADE_TOP_BUILD=build/vfu_eco2 GRADE_TOP_DESIGN=build/vfu_eco2/vfu_eco2.json GRADE_TOP_SIGNOFF=build/signoff/vfu_eco2 \
 	  GRADE_TOP_FLOORPLAN=build/vfu_spare/floorplan.def GRADE_TOP_CHAINS=build/vfu_spare/reports/scan_chains.txt \
 	  GRADE_VIEWS=$(VIEWS_DIR)/vfu_eco2
+
+# the release 1.1 checks and the spare check on the respin for power, with the same scripts on its own databases,
+# sign-off runs and views at 943 ps and its output hold budget; from this release on the view check derates the
+# macro's delay arcs by 5% as an soc does, and the views must agree with flat timing on sign-off's parasitics within
+# 1 ps at every synchronous port
+lp_checks = GRADE_PERIOD=943 GRADE_SETTINGS=lp GRADE_RESULT_HOLD=$(result_hold_lp) GRADE_VIEW_DERATE=5 \
+  GRADE_TILE_BUILD=build/vfu_tile_lp GRADE_TILE_DESIGN=designs/vfu_tile_lp.json GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_lp \
+  GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile GRADE_TOP_BUILD=build/vfu_lp GRADE_TOP_DESIGN=designs/vfu_lp.json \
+  GRADE_TOP_SIGNOFF=build/signoff/vfu_lp GRADE_VIEWS=$(VIEWS_DIR)/vfu_lp
+.PHONY: own-checks-lp views-flat-lp
+
+own-checks-lp:
+	@status=0; \
+	$(checks_make) own-checks-1200 $(lp_checks) CHECKS_DIR=$(CHECKS_DIR)/lp GRADE_CHECKS_NAME=own-checks-lp || status=1; \
+	$(checks_make) check-spares CHECKS_DIR=$(CHECKS_DIR)/lp SPARE_VARIANT=lp || status=1; \
+	$(checks_make) views-flat-lp CHECKS_DIR=$(CHECKS_DIR)/lp || status=1; \
+	exit $$status
+
+views-flat-lp:
+	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_lp VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_lp \
+	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_RESULT_HOLD=$(result_hold_lp) \
+	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1

@@ -22,9 +22,12 @@ check-spares:
 	echo "check-spares: all passed"
 
 # spares-LEVEL-STAGE, LEVEL tile or top and STAGE place or final
+# the respin for power (SPARE_VARIANT=lp) keeps the spare base's plan, with its own settings after the base's
+SPARE_VARIANT ?= spare
 $(SPARE_CHECKS): spares-%:
-	python3 scripts/check_spares.py --level $(spare_level) --def build/$(spare_level)_spare/$(spare_stage).def \
-	  --settings flow/$(spare_level)/settings.tcl --settings flow/$(spare_level)/settings_spare.tcl $(spare_lefs) \
+	python3 scripts/check_spares.py --level $(spare_level) --def build/$(spare_level)_$(SPARE_VARIANT)/$(spare_stage).def \
+	  --settings flow/$(spare_level)/settings.tcl --settings flow/$(spare_level)/settings_spare.tcl \
+	  $(if $(filter-out spare,$(SPARE_VARIANT)),--settings flow/$(spare_level)/settings_$(SPARE_VARIANT).tcl) $(spare_lefs) \
 	  --out $(CHECKS_DIR)/spares/$(spare_level)_$(spare_stage).txt
 
 # where the spares stand in each level's final layout, for the run record

@@ -54,13 +54,23 @@ puts -nonewline $channel $constraints
 close $channel
 
 # parasitics come first, so that the port budgets count from the extracted mean clock arrival
+# a level may give its views the parasitics of OpenROAD's extraction, which sign-off runs, in place of the layout
+# tool's own
 set ::clock_tree_built 1
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$view -cell_name $level $out/${level}_$view.lib
 
 # the same rules once more for the hand-off spef, which keeps the couplings
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${level}_$view.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+  file copy -force $::env(VIEW_SPEF) $out/${level}_$view.spef
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${level}_$view.spef
+}

@@ -19,15 +19,15 @@ VFU_CLOCK_PERIOD_PS := $(or $(grade_period_$(GRADE)),$(error no period for grade
 export VFU_CLOCK_PERIOD_PS GRADE
 endif
 
-# the respin's output hold budget at the result port (doc/plan.rst); other builds, and the respin's tile when its top
+# the respin's output hold budget at the ports on clk (doc/plan.rst); other builds, and the respin's tile when its top
 # makes it, keep the constraints' default of 0
-result_hold_lp := 65
+output_hold_lp := 50
 ifeq ($(LEVEL)$(VARIANT),vfulp)
-VFU_RESULT_HOLD_PS := $(result_hold_lp)
-export VFU_RESULT_HOLD_PS
+VFU_OUTPUT_HOLD_PS := $(output_hold_lp)
+export VFU_OUTPUT_HOLD_PS
 else
-VFU_RESULT_HOLD_PS :=
-unexport VFU_RESULT_HOLD_PS
+VFU_OUTPUT_HOLD_PS :=
+unexport VFU_OUTPUT_HOLD_PS
 endif
 
 include tools/tools.mk
@@ -86,7 +86,7 @@ needs_final_vfu := $(TILE_BUILD)/final.gds
 stamps := $(foreach stage,synth $(STAGES) abstract,$(BUILD)/stamps/$(stage).sha)
 $(stamps): $(BUILD)/stamps/%.sha: $$(inputs_%) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) $(settings_$*)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))$(if $(VFU_RESULT_HOLD_PS), RESULT_HOLD=$(VFU_RESULT_HOLD_PS))"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS) $(settings_$*)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))$(if $(VFU_OUTPUT_HOLD_PS), OUTPUT_HOLD=$(VFU_OUTPUT_HOLD_PS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages
@@ -108,9 +108,19 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract.sha
 	@mkdir -p $(@D) $(BUILD)/logs
 	VIEW=lef $(call place_and_route,flow/$(LEVEL)/abstract.tcl,$(BUILD)/logs/abstract_lef.log)
 
-$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract.sha
+# the respin's tile times its abstract on OpenROAD's extraction of the final DEF, as sign-off and its views do
+abstract_extraction_lp := openroad
+abstract_spef := $(BUILD)/abstract/extracted.spef
+$(abstract_spef): $(BUILD)/stamps/abstract.sha flow/common/extract.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	VIEW=$* $(call place_and_route,flow/$(LEVEL)/abstract.tcl,$(BUILD)/logs/abstract_$*.log)
+	EXTRACT_DEF=$(BUILD)/$(ABSTRACT_FROM).def EXTRACT_SPEF=$@.new EXTRACT_MACRO_LEFS= openroad -no_init -no_splash -exit \
+	  flow/common/extract.tcl > $(BUILD)/logs/abstract_extract.log 2>&1 || { tail -n 20 $(BUILD)/logs/abstract_extract.log; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/stamps/abstract.sha $(if $(abstract_extraction_$(VARIANT)),$(abstract_spef))
+	@mkdir -p $(@D) $(BUILD)/logs
+	VIEW=$* $(if $(abstract_extraction_$(VARIANT)),VIEW_SPEF=$(abstract_spef)) \
+	  $(call place_and_route,flow/$(LEVEL)/abstract.tcl,$(BUILD)/logs/abstract_$*.log)
 
 ifneq ($(LEVEL),vfu_tile)
 $(tile_views) $(TILE_BUILD)/final.gds: tile-abstract ;
@@ -211,7 +221,7 @@ ci-gplace-checks:
 	python3 scripts/check_layout.py --settings flow/vfu_tile/settings.tcl $(if $(GRADE),--settings flow/vfu_tile/settings_$(GRADE).tcl) \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/gplace.def
 
-ci: model-test signoff-function eco1-function eco2-function ci-flow prove-tile early ci-top-flow ci-grade-flow
+ci: model-test signoff-function eco1-function eco2-function lp-function ci-flow prove-tile early ci-top-flow ci-grade-flow
 
 # layout picture of a saved stage, drawn by OpenROAD without a display
 picture:
@@ -258,10 +268,11 @@ worst-paths-1200:
 	  --label "$(or $(RUN),$$(git rev-parse --short HEAD))" --out runs/worst-paths-1200.rst
 
 # every level to GDS from a clean checkout: releases 1.1 and 1.2 (the 1.2 eco on the 1.1 top's final database), the
-# 1.2 GHz grade, and release 1.4 (the spare base and the metal-only eco on its top's final database). The three chains
-# build side by side (4 threads for a tile, 8 for a top), and then each signs off its levels, tiles first, and runs
-# its own checks; the patched 1.2 sources come first, since every chain reads them
-.PHONY: signoff-builds build-releases build-grade build-spare signoff-releases signoff-grade signoff-spare
+# 1.2 GHz grade, release 1.4 (the spare base and the metal-only eco on its top's final database) and release 1.5 (the
+# respin for power, from its own patched copy). The four chains build side by side (4 threads for a tile, 8 for a
+# top), and then each signs off its levels, tiles first, and runs its own checks; the patched 1.2 sources come first,
+# since the other chains read them
+.PHONY: signoff-builds build-releases build-grade build-spare signoff-releases signoff-grade signoff-spare signoff-lp
 build-releases:
 	$(MAKE) LEVEL=vfu_tile final abstract
 	$(MAKE) LEVEL=vfu final
@@ -281,16 +292,17 @@ signoff-builds:
 	$(MAKE) eco1-source
 	$(MAKE) build-releases > build/logs-build-releases.log 2>&1 & releases=$$!; \
 	  $(MAKE) build-grade > build/logs-build-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) build-lp > build/logs-build-lp.log 2>&1 & lp=$$!; \
 	  $(MAKE) build-spare > build/logs-build-spare.log 2>&1; spare=$$?; \
-	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; \
-	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log build/logs-build-spare.log; \
-	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0
+	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
+	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log build/logs-build-spare.log build/logs-build-lp.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0 -a $$lp = 0
 
-# each chain's sign-off runs and own checks all run, whatever an earlier one gave; 5 jobs a tile run keeps the three
+# each chain's sign-off runs and own checks all run, whatever an earlier one gave; 4 jobs a tile run keeps the four
 # chains within the machine's cores. A top's run holds up to about 18 GB: two side by side reached 36 GB of the
 # machine's 47, and with three the kernel stopped one for want of memory (rel-11), so the tops take turns on one
 # lock, at 8 jobs, while tile runs and own checks go on beside them
-SIGNOFF_LANE_JOBS ?= 5
+SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_TOP_LOCK = build/.signoff-top.lock
 signoff_lane = status=0; \
@@ -311,12 +323,15 @@ signoff-grade:
 	$(call signoff_lane,vfu_tile_1200 vfu_1200,own-checks-1200)
 signoff-spare:
 	$(call signoff_lane,vfu_tile_spare vfu_spare vfu_eco2,own-checks-spare own-checks-eco2)
+signoff-lp:
+	$(call signoff_lane,vfu_tile_lp vfu_lp,own-checks-lp)
 
 signoff: signoff-builds
 	$(MAKE) signoff-releases > build/logs-signoff-releases.log 2>&1 & releases=$$!; \
 	  $(MAKE) signoff-grade > build/logs-signoff-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) signoff-lp > build/logs-signoff-lp.log 2>&1 & lp=$$!; \
 	  $(MAKE) signoff-spare > build/logs-signoff-spare.log 2>&1; spare=$$?; \
-	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; \
+	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
 	  grep -h "^SIGNOFF \|all passed\|: failed:" build/logs-signoff-releases.log build/logs-signoff-grade.log \
-	    build/logs-signoff-spare.log; \
-	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0
+	    build/logs-signoff-spare.log build/logs-signoff-lp.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0 -a $$lp = 0

@@ -27,29 +27,31 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# outputs on clk keep the constraints' hold of 0 beyond the reference register, or VFU_OUTPUT_HOLD_PS of the respin
+# for power, for an soc that clocks its capture registers at the views' insertion (the plan's output hold budget)
+set output_hold 0
+if {[info exists ::env(VFU_OUTPUT_HOLD_PS)]} {
+  set output_hold $::env(VFU_OUTPUT_HOLD_PS)
+}
+
 # op port
 set op_inputs [get_ports {op_valid op_data[*]}]
 set_input_delay {*}$core_outside -max 380 $op_inputs
 set_input_delay {*}$core_outside -min 0 $op_inputs
 set_output_delay {*}$core_outside -max 380 [get_ports op_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports op_ready]
+set_output_delay {*}$core_outside -min [expr {-$output_hold}] [get_ports op_ready]
 
 # sample port
 set sample_inputs [get_ports {smp_valid smp_tag[*] smp_data[*]}]
 set_input_delay {*}$core_outside -max 470 $sample_inputs
 set_input_delay {*}$core_outside -min 0 $sample_inputs
 set_output_delay {*}$core_outside -max 470 [get_ports smp_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports smp_ready]
+set_output_delay {*}$core_outside -min [expr {-$output_hold}] [get_ports smp_ready]
 
-# result port; the respin for power sets VFU_RESULT_HOLD_PS, the hold in ps that the outputs keep beyond the reference
-# register for an soc that clocks its capture registers at the views' insertion (the plan's output hold budget)
-set result_hold 0
-if {[info exists ::env(VFU_RESULT_HOLD_PS)]} {
-  set result_hold $::env(VFU_RESULT_HOLD_PS)
-}
+# result port
 set result_outputs [get_ports {res_valid res_tag[*] res_data[*]}]
 set_output_delay {*}$core_outside -max 425 $result_outputs
-set_output_delay {*}$core_outside -min [expr {-$result_hold}] $result_outputs
+set_output_delay {*}$core_outside -min [expr {-$output_hold}] $result_outputs
 set_input_delay {*}$core_outside -max 425 [get_ports res_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports res_ready]
 
@@ -65,7 +67,7 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set_input_delay {*}$core_outside -max 150 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 150 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$core_outside -min [expr {-$output_hold}] $core_scan_outputs
 set_input_delay {*}$ring_outside -max 150 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 150 [get_ports {scan_out[7]}]

@@ -34,7 +34,7 @@ view_inputs_fast = $(call view_corner_inputs,fast)
 
 $(view_dir)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(view_inputs_$*) || exit 1; echo "THREADS=$(THREADS)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))$(if $(VFU_RESULT_HOLD_PS), RESULT_HOLD=$(VFU_RESULT_HOLD_PS))"; } > $@.new
+	@{ sha256sum $(view_inputs_$*) || exit 1; echo "THREADS=$(THREADS)$(if $(GRADE), PERIOD=$(VFU_CLOCK_PERIOD_PS))$(if $(VFU_OUTPUT_HOLD_PS), OUTPUT_HOLD=$(VFU_OUTPUT_HOLD_PS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(view_dir)/$(LEVEL).gds: $(view_dir)/stamps/gds.sha
@@ -54,7 +54,8 @@ extract_macro_lefs_vfu = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_BUILD)/a
 
 $(view_spef): $(view_dir)/stamps/layout.sha flow/common/extract.tcl
 	@mkdir -p $(@D) $(view_dir)/logs
-	EXTRACT_SPEF=$@.new EXTRACT_MACRO_LEFS="$(extract_macro_lefs_$(LEVEL))" openroad -no_init -no_splash -exit \
+	EXTRACT_DEF=$(BUILD)/final.def EXTRACT_SPEF=$@.new EXTRACT_MACRO_LEFS="$(extract_macro_lefs_$(LEVEL))" \
+	  openroad -no_init -no_splash -exit \
 	  flow/common/extract.tcl > $(view_dir)/logs/extract.log 2>&1 || { tail -n 20 $(view_dir)/logs/extract.log; exit 1; }
 	mv $@.new $@
 
@@ -69,12 +70,12 @@ $(view_dir)/$(LEVEL)_%.spef: $(view_dir)/$(LEVEL)_%.lib
 
 # the constraints of each mode as delivered; a grade's functional constraints carry its own period
 delivered_period = $(or $(VFU_CLOCK_PERIOD_PS),943)
-delivered_result_hold = $(or $(VFU_RESULT_HOLD_PS),0)
+delivered_output_hold = $(or $(VFU_OUTPUT_HOLD_PS),0)
 $(view_dir)/$(LEVEL)_%.sdc: $(view_dir)/stamps/sdc.sha
 	sed -e 's/^set core_period 943$$/set core_period $(delivered_period)/' \
-	  -e 's/^set result_hold 0$$/set result_hold $(delivered_result_hold)/' constraints/$(LEVEL)_$*.sdc > $@.new
+	  -e 's/^set output_hold 0$$/set output_hold $(delivered_output_hold)/' constraints/$(LEVEL)_$*.sdc > $@.new
 	if [ $* = func ]; then grep -qx 'set core_period $(delivered_period)' $@.new; fi
-	if [ $* = func -a $(LEVEL) = vfu ]; then grep -qx 'set result_hold $(delivered_result_hold)' $@.new; fi
+	if [ $* = func -a $(LEVEL) = vfu ]; then grep -qx 'set output_hold $(delivered_output_hold)' $@.new; fi
 	mv $@.new $@
 
 # the abstracts kept in views/, which sign-off holds equal to the ones just built ([[rebuilt]])

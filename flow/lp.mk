@@ -43,10 +43,14 @@ commit-lp-views: lp-views
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_tile_lp/vfu_tile/vfu_tile_$(corner).lib) views/vfu_tile_lp/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vfu_lp/vfu/vfu_$(corner).lib) views/vfu_lp/
 
-# the sign-off command's function checks of both levels on the patched copy
+# the sign-off command's function checks of both levels on the patched copy, side by side
+LP_FUNCTION_JOBS ?= 4
 lp-function: lp-source
-	signoff run signoff/vfu_tile_lp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/vfu_tile_lp_function
-	signoff run signoff/vfu_lp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/vfu_lp_function
+	signoff run signoff/vfu_tile_lp.toml --only lock,design,bench -j $(LP_FUNCTION_JOBS) --out build/ci/vfu_tile_lp_function \
+	  > build/ci-lp-tile-function.log 2>&1 & tile=$$!; \
+	  signoff run signoff/vfu_lp.toml --only lock,design,bench -j $(LP_FUNCTION_JOBS) --out build/ci/vfu_lp_function \
+	  > build/ci-lp-top-function.log 2>&1; top=$$?; wait $$tile; tile=$$?; \
+	  cat build/ci-lp-tile-function.log build/ci-lp-top-function.log; test $$tile = 0 -a $$top = 0
 
 # power by group at the workload, from the sign-off runs of a tile and its top (both levels' power checks), for example
 #   make lp-breakdown BREAKDOWN_TILE=build/signoff/vfu_tile_spare BREAKDOWN_TOP=build/signoff/vfu_spare BREAKDOWN_NAME=spare

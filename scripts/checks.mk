@@ -166,7 +166,7 @@ grade_settings = --settings flow/$(1)/settings.tcl $(addprefix --settings ,$(wil
 # the functional constraints fall back to 943 ps without the grade's period in the environment, so every check that
 # reads them gets it
 grade_environment = VFU_CLOCK_PERIOD_PS=$(or $(GRADE_PERIOD),$(error no period for the 1.2 GHz grade)) \
-  $(if $(GRADE_RESULT_HOLD),VFU_RESULT_HOLD_PS=$(GRADE_RESULT_HOLD))
+  $(if $(GRADE_OUTPUT_HOLD),VFU_OUTPUT_HOLD_PS=$(GRADE_OUTPUT_HOLD))
 
 GRADE_OWN_CHECKS := scan-shift-1200-tile scan-shift-1200-top four-state-1200-tile four-state-1200-top \
   floorplan-targets-1200 flat-timing-1200-tile flat-timing-1200-top clock-skew-1200 check-views-1200
@@ -243,13 +243,13 @@ VIEWS_FLAT_JOBS ?= 4
 
 .PHONY: views-flat
 
-VIEWS_FLAT_RESULT_HOLD ?=
+VIEWS_FLAT_OUTPUT_HOLD ?=
 VIEWS_FLAT_DERATE ?=
 VIEWS_FLAT_TOLERANCE ?=
 
 views-flat:
 	$(if $(VIEWS_FLAT_PERIOD),VFU_CLOCK_PERIOD_PS=$(VIEWS_FLAT_PERIOD)) \
-	  $(if $(VIEWS_FLAT_RESULT_HOLD),VFU_RESULT_HOLD_PS=$(VIEWS_FLAT_RESULT_HOLD)) python3 scripts/check_views_signoff.py \
+	  $(if $(VIEWS_FLAT_OUTPUT_HOLD),VFU_OUTPUT_HOLD_PS=$(VIEWS_FLAT_OUTPUT_HOLD)) python3 scripts/check_views_signoff.py \
 	  --views $(VIEWS_FLAT_VIEWS) --tile-views $(VIEWS_FLAT_TILE_VIEWS) --constraints constraints/vfu_func.sdc \
 	  --signoff $(VIEWS_FLAT_SIGNOFF) --layout $(VIEWS_FLAT_LAYOUT) $(if $(VIEWS_FLAT_PERIOD),--clock-period $(VIEWS_FLAT_PERIOD)) \
 	  $(if $(VIEWS_FLAT_DERATE),--delay-derate $(VIEWS_FLAT_DERATE)) $(if $(VIEWS_FLAT_TOLERANCE),--arc-tolerance $(VIEWS_FLAT_TOLERANCE)) \
@@ -281,7 +281,7 @@ own-checks-eco2:
 # sign-off runs and views at 943 ps and its output hold budget; from this release on the view check derates the
 # macro's delay arcs by 5% as an soc does, and the views must agree with flat timing on sign-off's parasitics within
 # 1 ps at every synchronous port
-lp_checks = GRADE_PERIOD=943 GRADE_SETTINGS=lp GRADE_RESULT_HOLD=$(result_hold_lp) GRADE_VIEW_DERATE=5 \
+lp_checks = GRADE_PERIOD=943 GRADE_SETTINGS=lp GRADE_OUTPUT_HOLD=$(output_hold_lp) GRADE_VIEW_DERATE=5 \
   GRADE_TILE_BUILD=build/vfu_tile_lp GRADE_TILE_DESIGN=designs/vfu_tile_lp.json GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_lp \
   GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile GRADE_TOP_BUILD=build/vfu_lp GRADE_TOP_DESIGN=designs/vfu_lp.json \
   GRADE_TOP_SIGNOFF=build/signoff/vfu_lp GRADE_VIEWS=$(VIEWS_DIR)/vfu_lp
@@ -296,5 +296,5 @@ own-checks-lp:
 
 views-flat-lp:
 	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_lp VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_lp \
-	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_RESULT_HOLD=$(result_hold_lp) \
+	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_lp) \
 	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1

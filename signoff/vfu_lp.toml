@@ -8,11 +8,11 @@ synth = "build/vfu_lp/synth.v"
 def = "build/vfu_lp/final.def"
 gds = "build/vfu_lp/final.gds"
 
-# the respin's output hold budget at the result port, the same as the Makefile's result_hold_lp (doc/plan.rst)
+# the respin's output hold budget at the ports on clk, the same as the Makefile's output_hold_lp (doc/plan.rst)
 [[mode]]
 name = "func"
 sdc = ["constraints/vfu_func.sdc"]
-vars = { VFU_RESULT_HOLD_PS = "65" }
+vars = { VFU_OUTPUT_HOLD_PS = "50" }
 
 [[mode]]
 name = "shift"

@@ -14,7 +14,9 @@ proc write_timing_view {corner stage} {
   # parasitics come first, so that the port budgets count from the extracted mean clock arrival
   set ::clock_tree_built [expr {$stage ni {floorplan pdn scan gplace place}}]
   source $platform/setRC.tcl
-  if {[design_is_routed]} {
+  if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+  } elseif {[design_is_routed]} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   }
   read_sdc $view_sdc

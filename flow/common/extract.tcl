@@ -1,7 +1,6 @@
 # the final layout's parasitics by OpenROAD's extraction with the kit's rules and via resistances, for views that
 # must agree with sign-off's timing of the same layout
 set platform $::env(PLATFORM_DIR)
-set build $::env(BUILD)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {
@@ -12,7 +11,7 @@ foreach file [split [string trim $::env(EXTRACT_MACRO_LEFS)]] {
     read_lef $file
   }
 }
-read_def $build/final.def
+read_def $::env(EXTRACT_DEF)
 
 # via resistances as the kit's RC settings give them, in kOhm, on the technology's cut layers
 set channel [open $platform/setRC.tcl]

@@ -212,10 +212,17 @@ proc insert_spare_cells {} {
     set key [list [expr {($y - [$core yMin]) / $step_y}] [expr {($x - [$core xMin]) / $step_x}]]
     dict lappend cells $key [list $x $y]
   }
+  # a level that sets spare_grid_clusters keeps that many grid clusters, in the cells that hold the most registers
+  set keys [lsort -dictionary [dict keys $cells]]
+  if {[info exists ::spare_grid_clusters] && [llength $keys] > $::spare_grid_clusters} {
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap key $keys {
+      list $key [llength [dict get $cells $key]] }]]]
+    set keys [lsort -dictionary [lmap {key count} [lrange $ranked 0 [expr {2 * $::spare_grid_clusters - 1}]] { set key }]]
+  }
   set index 0
   set ::spare_single_groups {}
   set reach [expr {min($step_x, $step_y) / 2}]
-  foreach key [lsort -dictionary [dict keys $cells]] {
+  foreach key $keys {
     set members [dict get $cells $key]
     set x [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members]))}]

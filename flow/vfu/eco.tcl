@@ -12,9 +12,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 read_extraction $build/eco_route.spef
 set before [eco_figures]
 
-# a repair runs only where a check fails, and then aims at the level's margin
+# a repair runs only where a check fails, and then aims at the level's margin; a level that sets eco_slew_margin
+# also repairs slew where less than that percentage of the limit is left, since sign-off's timer reads more slew on
+# some long nets than this one
+set design_options {}
+set slew_short 0
+if {[info exists eco_slew_margin]} {
+  set design_options [list -slew_margin $eco_slew_margin]
+  set slew_short [expr {[dict get $before slew_slack] < $eco_slew_margin / 100.0 * [dict get $before slew_limit]}]
+}
 set repairs {}
-if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
+if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout] || $slew_short} {
   lappend repairs design
 }
 if {min([dict get $before setup_slow], [dict get $before setup_fast]) < 0} {
@@ -36,7 +44,7 @@ if {[llength $repairs]} {
 
   global_route -start_incremental
   if {"design" in $repairs} {
-    repair_design
+    repair_design {*}$design_options
   }
   if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $setup_margin

@@ -100,10 +100,14 @@ def main():
     try:
         libraries = kit_libraries(arguments.platform)
         if arguments.level == "vfu":
-            libraries.append(require(os.path.join(arguments.platform, "lib", "NLDM", f"{SRAM}.lib"), "SRAM view"))
+            # the macros' views as sign-off's power check read them; with the kit's own SRAM view the timer leaves the
+            # nets behind the SRAM's read data without activity
+            macros = sorted(glob.glob(os.path.join(arguments.run, "power", "macro*.lib")))
+            if not macros:
+                raise Miss(f"no macro view in {arguments.run}/power")
+            libraries += macros
             if not arguments.tile_run:
                 raise Miss("the top needs --tile-run for the tiles' power")
-            libraries.append(tile_view(arguments.config))
         database = require(os.path.join(arguments.run, "layout", "final.odb"), "final database")
         spef = require(os.path.join(arguments.run, "parasitics", "TT.spef"), "TT parasitics")
         loads = require(os.path.join(arguments.run, "power", "ports.sdc"), "port loads of the power check")
@@ -212,16 +216,6 @@ def configured_macro_power(config):
         include = data.get("include", [])
         pending += [include] if isinstance(include, str) else include
     return found
-
-
-def tile_view(config):
-    """The tile's typical view, as the top's configuration names it in its [[macro]] entry."""
-    with open(require(config, "sign-off configuration"), "rb") as channel:
-        data = tomllib.load(channel)
-    for macro in data.get("macro", []):
-        if macro.get("name") == TILE and "typical" in macro.get("lib", {}):
-            return require(macro["lib"]["typical"], "tile's typical view")
-    raise Miss(f"{config} has no [[macro]] {TILE} with a typical view")
 
 
 if __name__ == "__main__":

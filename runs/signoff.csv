@@ -115,6 +115,35 @@ vfu_eco2,setup_slack_ns,0.075478
 vfu_eco2,synth_cells,14405
 vfu_eco2,timed_endpoints,22988
 vfu_eco2,wire_length_um,432320
+vfu_lp,bench_credit_macs_per_cycle,56.008
+vfu_lp,bench_credit_owed_beats,502
+vfu_lp,bench_credit_starved_cycles,0
+vfu_lp,bench_cycles,7115
+vfu_lp,bench_even_owed_beats,0
+vfu_lp,bench_even_starved_cycles,0
+vfu_lp,bench_latency_over_taps,11
+vfu_lp,bench_macs_per_cycle,64
+vfu_lp,bench_pattern_macs_per_cycle,56.004
+vfu_lp,bench_pattern_owed_beats,263
+vfu_lp,bench_pattern_starved_cycles,0
+vfu_lp,bench_stall_macs_per_cycle,64
+vfu_lp,bench_stall_owed_beats,40
+vfu_lp,bench_stall_starved_cycles,0
+vfu_lp,bench_steady_from_ns,909.523
+vfu_lp,bench_steady_to_ns,6461.91
+vfu_lp,cell_area_um2,4274.8
+vfu_lp,core_area_um2,103974
+vfu_lp,die_area_um2,107426
+vfu_lp,excepted_endpoints,188
+vfu_lp,exceptions,22
+vfu_lp,hold_slack_ns,0.00796
+vfu_lp,max_delays_ns,0.943
+vfu_lp,period_ns,0.943
+vfu_lp,power_mw,98.5835
+vfu_lp,setup_slack_ns,0.086313
+vfu_lp,synth_cells,14486
+vfu_lp,timed_endpoints,22998
+vfu_lp,wire_length_um,438288
 vfu_spare,bench_credit_macs_per_cycle,56.008
 vfu_spare,bench_credit_owed_beats,502
 vfu_spare,bench_credit_starved_cycles,0
@@ -174,6 +203,21 @@ vfu_tile_1200,setup_slack_ns,0.04183
 vfu_tile_1200,synth_cells,17643
 vfu_tile_1200,timed_endpoints,18698
 vfu_tile_1200,wire_length_um,121697
+vfu_tile_lp,bench_cycles,4113
+vfu_tile_lp,bench_latency_over_taps,7
+vfu_tile_lp,bench_macs_per_cycle,8
+vfu_tile_lp,cell_area_um2,3468.29
+vfu_tile_lp,core_area_um2,5280
+vfu_tile_lp,die_area_um2,5617.79
+vfu_tile_lp,excepted_endpoints,0
+vfu_tile_lp,exceptions,1
+vfu_tile_lp,hold_slack_ns,0.00818
+vfu_tile_lp,period_ns,0.943
+vfu_tile_lp,power_mw,8.51355
+vfu_tile_lp,setup_slack_ns,0.034611
+vfu_tile_lp,synth_cells,17585
+vfu_tile_lp,timed_endpoints,18830
+vfu_tile_lp,wire_length_um,124919
 vfu_tile_spare,bench_cycles,4113
 vfu_tile_spare,bench_latency_over_taps,7
 vfu_tile_spare,bench_macs_per_cycle,8

@@ -293,6 +293,48 @@ The op port's next change was expected to touch ``op_ready``'s register, whose p
 at SS (0.2 fF an um on a small driver, and the wire's resistance), which allows d of about 10 um. A two-input spare gate must therefore stand within 10 um of the
 ``op_ready`` register, and the op buffer's cluster is placed beside it for that.
 
+Power respin
+------------
+
+Release 1.5 builds both levels again at 943 ps with release 1.4's function at metal revision 1 (``vfu_tile_lp``,
+``vfu_lp``), for less power at the workload. Outline, pins, grid and the spare plan are the spare base's. The goals
+are 8.60 mW a tile (8% below the base's 9.37 mW) and 109.9 mW for the macro (5% below its 115.7 mW). Eight tiles at
+8.60 mW, the top's own cells (8.24 mW in the base) and the five SRAMs (32.5 mW, 17.5 mW of it the specification's
+3.5 mW each) come to 109.5 mW, so the tile's goal alone almost gives the macro's.
+
+The measures follow the breakdown of the base at the workload (``scripts/power_breakdown.py`` on sign-off's
+activity and parasitics, ``runs/power-respin.rst``). In the tile, clocking takes 2.9 mW (clock network 1.40 mW,
+register clock pins 1.49 mW), the multipliers 2.77 mW and the register file 1.05 mW. The register file's flip-flops
+are gated and written about once in sixteen cycles, but the tile bench and the spine change each bit of ``smp_data`` in
+about half of all cycles whether or not a load is for the tile, and each change reached the write multiplexer and
+flip-flop of every entry (1,536 of each). The load word is therefore held at 0 outside a load, which was expected to
+take most of the register file's 1.05 mW. The clock tree's leaves drive clusters of up to 40 sinks at a 50 ps aim, for
+fewer buffers (the base has 652 for 3,692 sinks), expected to take 0.2 to 0.3 mW of the clock network's 1.40 mW.
+Sizing cells down where setup keeps its margin was tried as well. In the top, the SRAMs' 15.0 mW of Liberty power is
+almost all the clock pin's energy (2.85 mW a macro at 1.06 GHz, enabled or not), and the output SRAMs are idle in
+nearly every cycle, since results bypass an empty buffer. Each SRAM's clock is therefore gated by its chip enable
+in the wrapper, expected to take 6 to 10 mW. The multipliers, the accumulators and the register clock pins carry the
+work that the results need and are left as they are.
+
+Both RTL changes are patches after those of ``eco/eco1`` and ``eco/eco2`` (``eco/lp``). Neither changes what is seen
+at a port: a load writes the word as before, and SRAM read data is used only in the cycle after a read, in which the
+gate is open.
+
+Output hold budget
+^^^^^^^^^^^^^^^^^^
+
+An SoC that times the macro by its views clocks its capture register at the views' insertion I (the latest
+register of the top's tree), with 5% late variation, and takes the macro's early clock to output with 5% early
+variation, with no credit for clock paths inside the macro. Sign-off counts an output's hold from the reference
+register at the mean arrival M, with the same variation and with the credit for the tree that the launching register
+shares with the reference register, at most the variation on the whole tree to the port registers, 0.10 M. At FF
+(run lp-b) I is 361.2 ps and M is 335.5 ps, so the SoC asks up to 1.05 (I - M) + 0.10 M = 60.6 ps more hold than
+sign-off. Hold repair keeps 10 ps beyond every requirement, so the outputs on ``clk`` (``op_ready``, ``smp_ready``,
+the result port and ``scan_out[6:0]``) keep a budget of 50 ps beyond the reference register: ``set_output_delay -min -50``, set by
+``VFU_OUTPUT_HOLD_PS`` in the respin's build, sign-off configuration and delivered constraints. Without it the
+constraints keep a minimum output delay of 0, as in releases 1.1 to 1.4. The budget costs setup at the same ports,
+about 1.6 ps at SS for each ps of hold at FF, against view setup margins of 61 to 70 ps at SS on those ports (lp-b).
+
 RTL freeze
 ----------
 

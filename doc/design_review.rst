@@ -247,3 +247,69 @@ release takes up.
      - The README keeps the design, one picture, the targets table and how to build; the history is in the release
        notes.
      - ``README.md``, ``doc/release.rst``
+   * - F3
+     - The README was still long, with a targets table of seven columns that carried every release.
+     - low
+     - The README keeps the design, one small picture, one table of the targets against the latest signed-off
+       release's figures, closed and open items in a few lines, and how to build and sign off; the other releases'
+       figures are in the release notes.
+     - ``README.md``, ``doc/release.rst``
+
+Review of the power respin and its timing views
+-----------------------------------------------
+
+The plan of release 1.5 (a respin of both levels at 943 ps for power with release 1.4's function, and timing views
+that an SoC can derate as it derates its own cells) was read by one reviewer with no part in it, against the
+requirements, the built design's constraints, make rules and view records and the locked benches. It found five
+faults, and the plan was corrected before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Derated clock-to-output arcs would be derated twice. The top derates every cell delay by 5%, the tile
+       instances included; with the derate built into the tile's fast view, ``scan_out[0]``'s early clock to output
+       goes from 154.5 to 146.8 ps, and the top times it at 139.4 ps, 7.3 ps too early against the top's +7.7 ps
+       hold at FF. An SoC that derates globally does the same to the top's views.
+     - high
+     - The views keep their form (checks derated, delay arcs not), and the consumer derates the delay arcs, as the
+       top does with the tile's views. The respin's view check derates the macro's delay arcs by 5%
+       (``--delay-derate 5``), and the integration notes state the convention.
+     - the respin's view check and ``make views-flat-lp`` (``runs/power-respin.rst``)
+   * - L2
+     - The corrected check would fail every released top: with the output derate, result hold at FF is -1.9 ps on
+       1.1, -1.8 ps on 1.2, -0.6 ps on the grade and -6.4 ps on the spare top and its revision, and the view check
+       is an own check of every release.
+     - high
+     - Released tops keep the view check that they were signed off with. Their margins with the derate stay
+       measured by ``make views-flat`` outside the own checks, listed as misses in signoff/pending, and the
+       integration notes give the hold that the SoC must add at those ports.
+     - the release run of 1.5 and signoff/pending
+   * - L3
+     - An output hold budget in the shared constraints breaks the released tops: ``set_output_delay -min -60`` on
+       the result outputs would take 1.1's result hold from +58.3 to about -2 ps and the grade's from +36.8 to about
+       -23 ps, and every top would rebuild.
+     - medium
+     - The budget is set by the respin's own variable (``VFU_OUTPUT_HOLD_PS``), and the constraints' default of 0
+       leaves the 943 ps releases and the grade as they were.
+     - final DEFs of 1.1 to 1.4 equal to rel-12's in the release run
+   * - L4
+     - A register that tells the respin apart fails the locked bench or goes untested: the locked ring case reads
+       ``ID`` as 0x57, ``PARAM`` as 0x1C and unused addresses as 0.
+     - medium
+     - The respin's function is exactly release 1.4's at metal revision 1 (``PARAM`` reads 0x1C), and its patches
+       touch RTL only.
+     - the locked benches with the release 1.4 bench patches on the respin's sources and netlists (sign-off bench
+       and gate-level checks of ``vfu_tile_lp`` and ``vfu_lp``)
+   * - L5
+     - "Every port" takes in the asynchronous resets, whose hold arcs leave -12.5 ps at SS and FF on rel-5 and which
+       an SoC excludes from hold.
+     - low
+     - The respin's target is a positive margin at every synchronous port.
+     - the respin's view check, which shows the resets unjudged

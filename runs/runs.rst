@@ -90,4 +90,20 @@ eco2-o1     both    own        +47.5    0.0       +7.7     --         --     -- 
 views-4     top     views      --       --        --       --         --     --      spare-s2's and eco2-s1's builds, FAIL (36 outputs each), ``views-flat.rst``
 rel-11      all     sign-off   --       --        --       --         --     --      677c07f, stopped: vfu_1200's run killed for want of memory, ``release-1.rst``
 rel-12      all     sign-off   +35.2    0.0       +5.8     0          0      --      5375711, SIGNOFF PASS on all eight under --release
+base-bd     both    power      --       --        --       --         --     --      before 95a31b5, breakdown of spare-s1/s3's layouts, ``power-respin.rst``
+lp-a        tile    GDS        +51.0    0.0       +9.0     0          0      --      before 8eefb93, clock leaves of 40, 9.338 mW, ``power-respin.rst``
+lp-b        tile    GDS        +30.3    0.0       +8.4     0          0      3468.3  before 8eefb93, load isolation, 8.514 mW, ``power-respin.rst``
+lp-d        tile    gplace     --       --        --       --         --     --      before 8eefb93, density 0.72, stopped: 21 spare clusters, ``power-respin.rst``
+lp-a        top     GDS        +31.3    0.0       +7.6     0          0      --      before 8eefb93, SRAM clock gates, ``power-respin.rst``
+lp-b        top     GDS        --       --        --       0          0      --      before 89b63a9, views short of hold at FF, ``power-respin.rst``
+lp-c        top     sign-off   +37.7    0.0       +7.7     0          0      4300.8  before be95e1b, FAIL: electrical and levels, ``power-respin.rst``
+lp-s1       tile    sign-off   +34.6    0.0       +8.2     0          0      3468.3  before be95e1b, SIGNOFF PASS, ``power-respin.rst``
+lp-d        top     GDS        +86.5    0.0       +7.6     0          0      --      be95e1b, ``power-respin.rst``
+lp-s2       tile    sign-off   +34.6    0.0       +8.2     0          0      3468.3  be95e1b's flow, SIGNOFF PASS, with --record
+lp-se       top     sign-off   +86.3    0.0       +8.0     --         --     --      be95e1b's flow, --only slack,electrical, both passed
+lp-s3       top     sign-off   +86.3    0.0       +8.0     0          0      4274.8  be95e1b's flow, SIGNOFF PASS, with --record, 98.58 mW
+lp-o1       both    own        +34.6    0.0       +8.0     --         --     --      lp-s2/s3's builds, FAIL: spare distance at the top only, ``power-respin.rst``
+views-5     top     views      --       --        --       --         --     --      lp-s3's build, every synchronous port within 1 ps, ``power-respin.rst``
+lp-e        top     place      --       --        --       --         --     --      working tree after fe2ed7b, spare choice by distance, worse, taken back
+rel-13      all     GDS        --       --        --       --         --     --      fe2ed7b, stopped after the builds: all ten final DEFs as recorded
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -165,6 +165,83 @@ What the metal revision changes at the ports and ring registers (interface, Op p
   base's within 0.3 ps. The ring inputs' setup arc grows by 26.2 ps at SS (12.8 ps at FF), from the OR2 that now
   merges ``ring_out[4]``'s next state, against the ring's 4,000 ps budget.
 
+Views of release 1.5
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.5 is a respin of both levels for power (``vfu_tile_lp``, ``vfu_lp``) with release 1.4's function at metal
+revision 1, so ``PARAM`` reads ``0x1C`` and software sees no difference from the metal revision. It drops into the
+same place: outline, pins, pin order and power grid are 1.1's, both LEFs equal ``views/vfu.lef`` and
+``views/vfu_tile.lef``, and its timing views are ``views/vfu_lp/`` and ``views/vfu_tile_lp/``. ``make lp-views``
+writes the other views into ``build/views/vfu_tile_lp/`` and ``build/views/vfu_lp/``.
+
+The respin's timing views and parasitics files rest on OpenROAD's extraction of the final DEF with the kit's rules
+and via resistances, which is the extraction that sign-off runs, in place of the layout flow's own, and the tile's
+abstract, by which the top's views take the tile, rests on the same extraction. The delivered SPEF of each corner is
+that extraction.
+
+Derating convention. The views keep the form of the earlier releases: their setup and hold checks carry the
+specification's 5% derate, and their delay arcs (clock to output, and the clock tree inside the checks' reference)
+do not. An SoC derates every cell delay by 5% early and late, the macro's delay arcs among them, as the top derates
+the tile's views; it applies no second derate to the checks. Derated arcs in the views would be derated twice, and
+the top itself would then time ``scan_out[0]``'s early clock to output 7.3 ps too early (design review, L1). From
+release 1.5 on the timing-view check models such an SoC and derates the macro's delay arcs by 5%
+(``check_views.py --delay-derate 5``).
+
+Output hold. The SoC's capture registers sit at the views' insertion, set by the top's latest register, with 5% late
+variation, while sign-off counts output budgets from the register nearest the mean arrival. The respin's outputs on
+``clk`` therefore keep 50 ps of hold beyond that register (plan, Output hold budget; the delivered functional
+constraints set ``output_hold`` to 50), and every synchronous port keeps a positive margin through the views at SS
+and FF with the derate.
+
+Margins of the respin's views in ps, by the view check with the 5% derate on the macro's delay arcs (run views-5,
+on lp-s3's build; setup and hold slack of the interface's worst port, the SoC's registers at the views' insertion):
+
+==========  ==============  ==============  ==============  ==============
+interface   setup at SS     hold at SS      setup at FF     hold at FF
+==========  ==============  ==============  ==============  ==============
+op          +97.7           +99.9           +280.8          +34.9
+sample      +69.9           +114.0          +212.6          +38.2
+result      +46.6           +92.5           +223.6          +27.2
+ring        +5,335.2        +127.8          +5,633.7        +65.3
+scan        +343.0          +103.1          +527.5          +46.3
+==========  ==============  ==============  ==============  ==============
+
+The asynchronous resets are shown by the check and not judged (-10.7 ps at SS, -11.1 ps at FF on ``ring_rst_n``):
+each enters a two-flop synchroniser. On sign-off's parasitics (views-5) no port's view is optimistic by more than
+0.1 ps against flat timing with the same derates; the largest difference, 2.8 ps on ``res_ready``'s setup at FF, is
+pessimistic.
+
+Power, supply current and static drop at the workload, by sign-off's power and IR checks at TT and 0.70 V:
+
+=====================  ==========================  ==========================
+figure                 release 1.4 (spare base)    release 1.5 (respin)
+=====================  ==========================  ==========================
+macro power            115.7 mW (spare-s3)         98.58 mW (lp-s3)
+supply current         165.3 mA a rail             140.8 mA a rail
+tile power             9.37 mW (spare-s1)          8.51 mW (lp-s2)
+static drop, top       0.97% (spare-s3)            0.83% VDD, 0.80% VSS (lp-s3)
+static drop, tile      0.265% (spare-s1)           0.244% VDD, 0.263% VSS (lp-s2)
+=====================  ==========================  ==========================
+
+The supply current is the power over 0.70 V. The respin's SRAMs draw clock power only in cycles with an access, so
+its current follows the traffic more than 1.4's: in a stream with every SRAM accessed in every cycle it rises by up
+to 2.85 mW a macro toward 1.4's.
+
+Releases 1.1 to 1.4 keep their views, and their view check applies no derate to the delay arcs. Timed with the
+derate on sign-off's parasitics (``make views-flat``), their result outputs fall short of hold at FF by the figures
+below, and an SoC that times one of them by its views adds that hold at those ports, or keeps the macro's outputs
+that much later by its own wiring:
+
+==========================  ============================  ===================================  ========
+release                     ports                         hold to add at FF                    run
+==========================  ============================  ===================================  ========
+1.1 (``vfu``)               24 result outputs             1.9 ps (``res_data[7]``)             views-3
+1.2 (``vfu_eco1``)          22 result outputs             1.8 ps (``res_data[7]``)             views-3
+1.3 (``vfu_1200``)          1 result output               0.6 ps (``res_data[90]``)            views-2
+1.4 (``vfu_spare``,         36 result outputs             6.4 ps (``res_data[15]``)            views-4
+``vfu_eco2``)
+==========================  ============================  ===================================  ========
+
 Timing view check
 ^^^^^^^^^^^^^^^^^
 

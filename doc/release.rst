@@ -1,3 +1,29 @@
+Release 1.5 (not yet released)
+==============================
+
+Release 1.5 is to be a respin of both levels for power at 943 ps with release 1.4's function at metal revision 1
+(``vfu_tile_lp``, ``vfu_lp``; ``runs/power-respin.rst``). It is not released: no release run of all ten
+configurations has been made, and the spare check fails at the respin's top. What stands:
+
+* Sources: ``rtl/`` with ``eco/eco1`` and ``eco/eco2``, then two RTL patches in ``eco/lp``: the register file's load
+  word held at 0 outside a load, and each SRAM's clock gated by its chip enable. The locked benches pass on the
+  patched copy unchanged (``make lp-function``, in CI).
+* Sign-off: SIGNOFF PASS on ``vfu_tile_lp`` (lp-s2) and ``vfu_lp`` (lp-s3). Power at the workload 8.514 mW a tile
+  (goal at most 8.60 mW, -9.1% from 1.4's 9.37 mW) and 98.58 mW for the macro (goal at most 109.9 mW, -14.8% from
+  115.7 mW). Tile setup +34.6 ps at SS and hold +8.2 ps at FF; top setup +86.3 ps, hold +8.0 ps. Static drop 0.263%
+  (tile) and 0.83% (top). Both LEFs equal 1.1's.
+* Views: the view check derates the macro's delay arcs by 5%, and every synchronous port keeps a positive margin
+  through the views at SS and FF (least: result hold +27.2 ps at FF); views-flat finds every port within 1 ps of flat
+  timing on sign-off's parasitics (views-5, ``doc/integration.rst``).
+* Own checks: every release 1.1 own check passes on the respin (lp-o1); the spare check fails at the top, 8 registers
+  of the spine's first stage more than 35 um from a cluster (max 38.69 um) on the placed layout and 9 on the final,
+  with the plan's 35 clusters.
+* Releases 1.1 to 1.4: a fresh clone of fe2ed7b (rel-13, stopped after its builds) rebuilt all eight to the final
+  DEFs of rel-12.
+
+Open before the release: the spare distance at the respin's top, then one ``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone, and the tag ``v1.5``.
+
 Release 1.4
 ===========
 
@@ -412,3 +438,175 @@ Known limitations
 * The kit has no antenna rules, so antennas are not judged.
 * The tile holds 17,635 cells at synthesis, far below the 27,000 that were first estimated. It is neither padded nor
   cut.
+
+Targets across releases 1.1 to 1.4
+-----------------------------------
+
+The targets of releases 1.1 to 1.4 against their signed-off figures, as the README gave them until release 1.5.
+The 1.1 figures come from rel-5 unless they name another run; every later figure names its run, and rel-10 (1.1
+to 1.3) and rel-12 (1.1 to 1.4) repeated each one from a fresh clone (``runs/release-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.1 at 943 ps (rel-5)
+     - 1.2 GHz grade at 833 ps
+     - spare base (vfu_tile_spare, vfu_spare)
+     - metal ECO (vfu_eco2)
+     - source
+   * - core clock, tile
+     - 943 ps (grade 833 ps) at SS, 5% OCV
+     - setup +48.1 ps at SS, hold +8.0 ps at FF
+     - setup +41.8 ps, hold +6.5 ps (grade-s3)
+     - setup +47.5 ps, hold +5.8 ps (spare-s1)
+     - --
+     - sign-off
+   * - core clock, top
+     - 943 ps (grade 833 ps) at SS, 5% OCV
+     - setup +85.3 ps at SS, hold +7.7 ps at FF
+     - setup +35.2 ps, hold +6.8 ps (grade-s4)
+     - setup +75.5 ps, hold +7.7 ps (spare-s3)
+     - setup +75.5 ps, hold +7.7 ps (eco2-s2)
+     - sign-off
+   * - flat timing, whole macro
+     - --
+     - setup +48.1 ps at SS, hold +7.7 ps at FF in both modes
+     - setup +41.9 ps, hold +3.9 ps in both modes (grade-o1)
+     - setup +47.5 ps, hold +7.7 ps in both modes (spare-o1)
+     - the same (eco2-o1)
+     - own checks
+   * - top's views inside SoC registers
+     - --
+     - op setup +53.2 ps at SS, result hold +12.7 ps at FF
+     - result setup +8.4 ps at SS, ring hold +13.3 ps at FF (grade-o1)
+     - op setup +60.7 ps at SS, result hold +7.6 ps at FF (spare-o1)
+     - op setup +60.4 ps, result hold +7.6 ps (eco2-o1)
+     - own checks (``make check-views``, ``make check-views-1200``)
+   * - the same on sign-off's parasitics
+     - --
+     - result hold -1.9 ps at FF, a miss (views-3)
+     - result hold -0.6 ps at FF, a miss (views-2)
+     - result hold -6.4 ps at FF, a miss (views-4)
+     - the same, a miss (views-4)
+     - ``make views-flat``
+   * - throughput
+     - 64 MACs per cycle
+     - 64.000 (top bench ``workload``); after a 40-cycle stall 64.000
+     - 64 (grade-s4)
+     - 64 (spare-s3)
+     - 64 (eco2-s2)
+     - sign-off bench check
+   * - rate with ``res_ready`` low one cycle in eight
+     - the port's acceptance rate
+     - 56.004 MACs per cycle (56.0 accepted)
+     - 56.004 (grade-s4)
+     - 56.004 (spare-s3)
+     - 56.004 (eco2-s2)
+     - top bench ``stall_drain``
+   * - latency, top
+     - at most T + 14
+     - T + 11
+     - T + 11 (grade-s4)
+     - T + 11 (spare-s3)
+     - T + 11 (eco2-s2)
+     - top bench ``workload``
+   * - latency, tile
+     - at most T + 8
+     - T + 7
+     - T + 7 (grade-s3)
+     - T + 7 (spare-s1)
+     - --
+     - tile bench ``workload``
+   * - tile outline
+     - about 2:1, 52%; die at most 5,618.0 um2
+     - die 105.084 x 53.460 um (5,617.8 um2), core 102.924 x 51.300 um, 52.2%
+     - the same; LEF equal to 1.1's (grade-s3)
+     - the same; LEF equal to 1.1's (spare-s1)
+     - --
+     - sign-off goal
+   * - top outline
+     - about 1:4, 52%; die at most 107,426.0 um2
+     - die 169.452 x 633.960 um (107,425.8 um2), core 165.132 x 629.640 um (1:3.81), 52.1%
+     - the same; LEF equal to 1.1's (grade-s4)
+     - the same; LEF equal to 1.1's (spare-s3)
+     - the same; LEF equal to 1.1's (eco2-s2)
+     - sign-off goal
+   * - tile channels
+     - at most 12 um
+     - 11.34 um
+     - 11.34 um (grade-o1)
+     - 11.34 um (spare-o1)
+     - 11.34 um (eco2-o1)
+     - own checks
+   * - SLVT share
+     - at most 28% of cells
+     - tile 1.8%, top 3.3%
+     - tile 1.8%, top 9.9% (grade-o1)
+     - tile 2.0%, top 2.3% (spare-o1)
+     - the same (eco2-o1)
+     - own checks
+   * - register file
+     - 90% of flops gated, box within 30% of the tile
+     - 100% gated, 25.2%, 3.0 um from the multipliers
+     - 100% gated, 25.2%, 5.8 um (grade-o1)
+     - 100% gated, 25.2%, 3.0 um (spare-o1)
+     - --
+     - own checks
+   * - cells
+     - about 27,000 per tile
+     - 17,635 at synthesis (E = 12)
+     - 17,643 at synthesis, 21,642 routed (grade-s3)
+     - 17,635 at synthesis, 21,865 routed and 396 spares (spare-s1)
+     - --
+     - ``runs/tile-entries.rst``
+   * - spare cells
+     - --
+     - --
+     - --
+     - tile 396 (1.81%), top 630 (1.87%); registers at most 12.1 and 31.2 um from a cluster, bounds 13 and 35 um (spare-o1)
+     - 14 of the top's 630 rewired (eco2-3)
+     - own checks
+   * - static IR drop
+     - 2.4% top, 0.6% tile
+     - top 0.99%, tile 0.256%
+     - top 1.19%, tile 0.297% (grade-s4, grade-s3)
+     - top 0.97%, tile 0.265% (spare-s3, spare-s1)
+     - top 0.97% (eco2-s2)
+     - sign-off
+   * - DRC, LVS
+     - clean
+     - clean at both levels (DRC on the command's sampled windows)
+     - clean at both levels (grade-s3, grade-s4)
+     - clean at both levels (spare-s1, spare-s3)
+     - clean (eco2-s2)
+     - sign-off
+   * - power, workload
+     - --
+     - top 115.4 mW (107.2 mW in tiles and SRAMs), tile 9.34 mW
+     - top 128.65 mW (183.8 mA a rail at 0.70 V), tile 10.63 mW (grade-s4, grade-s3)
+     - top 115.7 mW, tile 9.37 mW (spare-s3, spare-s1)
+     - top 115.7 mW (eco2-s2)
+     - sign-off
+   * - release 1.2 top (``vfu_eco1``)
+     - 943 ps at SS, 5% OCV, same limits
+     - setup +85.4 ps at SS, hold +7.7 ps at FF, drop 0.99%, 115.4 mW, DRC and LVS clean (rel-8)
+     - --
+     - --
+     - --
+     - sign-off
+   * - release 1.2 ECO
+     - frozen ports, pins, outline, clock tree, placement
+     - 2 cells added, 1 removed, 0 resized, 0 moved, 9 nets rerouted, each within its goal (rel-8)
+     - --
+     - --
+     - --
+     - sign-off frozen check and goals
+   * - metal-only ECO
+     - frozen ports, pins, outline, clock tree, placement, base layers
+     - --
+     - --
+     - --
+     - 0 cells added, removed, resized or moved, 34 nets rerouted, V7, M8, V8 and M9 unchanged (eco2-s2)
+     - sign-off frozen check and goals

@@ -192,6 +192,52 @@ proc spare_matching_cells {patterns} {
   return $found
 }
 
+# the registers of each cell of the spare grid, by row and column from the core's south-west corner; spares are not
+# counted
+proc spare_grid_cells {} {
+  global spare_grid_pitch
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  lassign $spare_grid_pitch pitch_x pitch_y
+  set step_x [expr {round($pitch_x * $dbu)}]
+  set step_y [expr {round($pitch_y * $dbu)}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    set key [list [expr {($y - [$core yMin]) / $step_y}] [expr {($x - [$core xMin]) / $step_x}]]
+    dict lappend cells $key [list $x $y]
+  }
+  return $cells
+}
+
+# a grid cluster stands at the mean of its cell's registers, or, where a level sets spare_grid_centre to extent, at
+# the centre of the rectangle around them, which leaves no register of the cell further than the rectangle's
+# half-diagonal, so at most the cell's
+proc spare_grid_centre_kind {} {
+  set centre [expr {[info exists ::spare_grid_centre] ? $::spare_grid_centre : "mean"}]
+  if {$centre ni {mean extent}} {
+    error "spare: spare_grid_centre is $centre, not mean or extent"
+  }
+  return $centre
+}
+
+proc spare_grid_centre {members} {
+  if {[spare_grid_centre_kind] eq "extent"} {
+    set xs [lmap member $members { lindex $member 0 }]
+    set ys [lmap member $members { lindex $member 1 }]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  } else {
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members]))}]
+  }
+  return [list $x $y]
+}
+
 # grid clusters first: each cell of the grid that holds registers at the first placement gets a cluster at their
 # centre; then the control groups, each with its clusters at the centres of as many bands of its cells, north to south
 proc insert_spare_cells {} {
@@ -203,15 +249,7 @@ proc insert_spare_cells {} {
   set step_x [expr {round($pitch_x * $dbu)}]
   set step_y [expr {round($pitch_y * $dbu)}]
 
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} {
-      continue
-    }
-    lassign [inst_center $inst] x y
-    set key [list [expr {($y - [$core yMin]) / $step_y}] [expr {($x - [$core xMin]) / $step_x}]]
-    dict lappend cells $key [list $x $y]
-  }
+  set cells [spare_grid_cells]
   # a level that sets spare_grid_clusters keeps that many grid clusters, in the cells that hold the most registers
   set keys [lsort -dictionary [dict keys $cells]]
   if {[info exists ::spare_grid_clusters] && [llength $keys] > $::spare_grid_clusters} {
@@ -222,19 +260,28 @@ proc insert_spare_cells {} {
   set index 0
   set ::spare_single_groups {}
   set reach [expr {min($step_x, $step_y) / 2}]
+  set centre [spare_grid_centre_kind]
+  set aims {}
+  set ::spare_grid_keys {}
   foreach key $keys {
     set members [dict get $cells $key]
-    set x [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members]))}]
+    set xs [lmap member $members { lindex $member 0 }]
+    set ys [lmap member $members { lindex $member 1 }]
+    lassign [spare_grid_centre $members] x y
+    lappend ::spare_grid_keys [list $index $key]
     # registers in a channel between macros can have their centre inside one, so the search widens to the cell
     if {![spare_cluster $index $x $y $reach] && ![spare_cluster $index $x $y [expr {max($step_x, $step_y)}]]} {
       error "spare: no room for a cluster in grid cell $key"
     }
+    lappend aims [format "cluster %d in grid cell %s: %d registers in x %.3f to %.3f, y %.3f to %.3f um, aimed at %.3f %.3f um" \
+      $index $key [llength $members] [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] \
+      [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] \
+      [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr index
   }
   set grid $index
 
-  set report [list "grid $pitch_x x $pitch_y um: $grid clusters"]
+  set report [list "grid $pitch_x x $pitch_y um: $grid clusters at the $centre of their cells' registers" {*}$aims]
   foreach {patterns count} $spare_control {
     set cells [spare_matching_cells $patterns]
     if {![llength $cells]} {
@@ -273,6 +320,16 @@ proc insert_spare_cells {} {
 proc reseat_spare_cluster {index anchor} {
   set block [ord::get_db_block]
   lassign [inst_center $anchor] x y
+  if {![reseat_spare_cluster_at $index $x $y]} {
+    error "spare: no room for cluster $index beside [$anchor getName]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return "cluster $index beside [$anchor getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+}
+
+# a cluster placed again nearest to a point, in the free runs between fixed cells; 0 where no pair of rows has room
+proc reseat_spare_cluster_at {index x y} {
+  set block [ord::get_db_block]
   set members {}
   foreach inst [$block getInsts] {
     if {[string match spare_${index}_* [$inst getName]]} {
@@ -324,7 +381,10 @@ proc reseat_spare_cluster {index anchor} {
     }
   }
   if {$best eq ""} {
-    error "spare: no room for cluster $index beside [$anchor getName]"
+    foreach inst $members {
+      $inst setPlacementStatus FIRM
+    }
+    return 0
   }
   lassign $best cost lower upper places
   foreach row [list $lower $upper] half $halves left $places {
@@ -336,8 +396,7 @@ proc reseat_spare_cluster {index anchor} {
       incr left [[$inst getMaster] getWidth]
     }
   }
-  set dbu [$block getDbUnitsPerMicron]
-  return "cluster $index beside [$anchor getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+  return 1
 }
 
 # a base that plans spare cells gets them before its chains are stitched, placed after a first timing-driven
@@ -361,6 +420,26 @@ proc place_spare_anchor {} {
     return
   }
   set channel [open $build/reports/spare_cells.txt a]
+  # a level that sets spare_grid_reseat places each grid cluster again at the centre of its cell's registers as the
+  # last timing-driven placement left them, where the cell still holds registers
+  if {[info exists ::spare_grid_reseat] && $::spare_grid_reseat} {
+    set cells [spare_grid_cells]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach entry $::spare_grid_keys {
+      lassign $entry index key
+      if {![dict exists $cells $key]} {
+        puts $channel "cluster $index in grid cell $key: no register left in the cell, not moved"
+        continue
+      }
+      set members [dict get $cells $key]
+      lassign [spare_grid_centre $members] x y
+      if {![reseat_spare_cluster_at $index $x $y]} {
+        error "spare: no room for cluster $index in grid cell $key"
+      }
+      puts $channel [format "cluster %d in grid cell %s placed again: %d registers, aimed at %.3f %.3f um" \
+        $index $key [llength $members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
   foreach group $::spare_single_groups {
     puts $channel [reseat_spare_cluster {*}$group]
   }

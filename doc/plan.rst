@@ -281,6 +281,16 @@ fixed. The bound on the distance from any register to the centre of its nearest 
 are stitched, since registers move by up to 45 um between the first placement and the timing-driven one. A group
 of one register has its cluster placed again beside it after the last timing-driven placement.
 
+The respin's top (release 1.5) keeps the count. Its first placement leaves a few registers in more grid cells than
+the base's, so the 27 grid clusters go to the 27 cells that hold the most registers then. Each stands at the centre
+of the rectangle around its cell's registers rather than at their mean, and is placed there again after the last
+timing-driven placement (``spare_grid_centre``, ``spare_grid_reseat``; the bases keep the mean and one placement). At
+the mean, the cluster of the cell that holds the spine's first stage stood among the ring node's registers, and the
+last placement moved four of the stage's coefficient registers 33 um south, 38.7 um from it (lp-o1). At the
+rectangle's centre no register of a cell is further than the cell's half-diagonal, 30 um, and the registers of the
+cells without a cluster lie within the bound of a neighbour's (lp-f: at most 29.75 um on the placed and the final
+layout).
+
 Every gate input is on the cluster's tie-low net, and every output is open. The gates, tie cells and tie nets are
 marked dont_touch, so that no repair or removal step sizes, buffers or removes them. The spare flip-flops are scan
 flip-flops clocked by ``clk``, with their scan enable on ``scan_en`` and D on the tie-low net. They exist before the

@@ -131,19 +131,19 @@ vfu_lp,bench_stall_owed_beats,40
 vfu_lp,bench_stall_starved_cycles,0
 vfu_lp,bench_steady_from_ns,909.523
 vfu_lp,bench_steady_to_ns,6461.91
-vfu_lp,cell_area_um2,4274.8
+vfu_lp,cell_area_um2,4273.02
 vfu_lp,core_area_um2,103974
 vfu_lp,die_area_um2,107426
 vfu_lp,excepted_endpoints,188
 vfu_lp,exceptions,22
-vfu_lp,hold_slack_ns,0.00796
+vfu_lp,hold_slack_ns,0.010198
 vfu_lp,max_delays_ns,0.943
 vfu_lp,period_ns,0.943
-vfu_lp,power_mw,98.5835
-vfu_lp,setup_slack_ns,0.086313
+vfu_lp,power_mw,98.3487
+vfu_lp,setup_slack_ns,0.076176
 vfu_lp,synth_cells,14486
 vfu_lp,timed_endpoints,22998
-vfu_lp,wire_length_um,438288
+vfu_lp,wire_length_um,442220
 vfu_spare,bench_credit_macs_per_cycle,56.008
 vfu_spare,bench_credit_owed_beats,502
 vfu_spare,bench_credit_starved_cycles,0

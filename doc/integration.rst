@@ -193,34 +193,35 @@ variation, while sign-off counts output budgets from the register nearest the me
 constraints set ``output_hold`` to 50), and every synchronous port keeps a positive margin through the views at SS
 and FF with the derate.
 
-Margins of the respin's views in ps, by the view check with the 5% derate on the macro's delay arcs (run views-5,
-on lp-s3's build; setup and hold slack of the interface's worst port, the SoC's registers at the views' insertion):
+Margins of the respin's views in ps, by the view check with the 5% derate on the macro's delay arcs (run views-6,
+on lp-s4's build; setup and hold slack of the interface's worst port, the SoC's registers at the views' insertion):
 
 ==========  ==============  ==============  ==============  ==============
 interface   setup at SS     hold at SS      setup at FF     hold at FF
 ==========  ==============  ==============  ==============  ==============
-op          +97.7           +99.9           +280.8          +34.9
-sample      +69.9           +114.0          +212.6          +38.2
-result      +46.6           +92.5           +223.6          +27.2
-ring        +5,335.2        +127.8          +5,633.7        +65.3
-scan        +343.0          +103.1          +527.5          +46.3
+op          +45.8           +102.5          +260.5          +34.9
+sample      +43.3           +94.1           +212.9          +32.6
+result      +53.7           +112.5          +236.0          +55.8
+ring        +5,299.4        +115.6          +5,613.2        +66.0
+scan        +331.8          +117.8          +506.8          +54.8
 ==========  ==============  ==============  ==============  ==============
 
-The asynchronous resets are shown by the check and not judged (-10.7 ps at SS, -11.1 ps at FF on ``ring_rst_n``):
-each enters a two-flop synchroniser. On sign-off's parasitics (views-5) no port's view is optimistic by more than
-0.1 ps against flat timing with the same derates; the largest difference, 2.8 ps on ``res_ready``'s setup at FF, is
-pessimistic.
+The asynchronous resets are shown by the check and not judged (-10.8 ps at SS, -12.0 ps at FF on ``ring_rst_n``):
+each enters a two-flop synchroniser. On sign-off's parasitics (views-6) no port's view is optimistic by more than
+0.2 ps against flat timing with the same derates; the largest difference, 4.9 ps on ``res_ready``'s hold at SS, is
+pessimistic. The op and sample setup margins at SS were +97.7 and +69.9 ps on lp-s3's layout (views-5); the flow
+repairs port paths to 50 ps in its own timer, and above that they follow placement.
 
 Power, supply current and static drop at the workload, by sign-off's power and IR checks at TT and 0.70 V:
 
 =====================  ==========================  ==========================
 figure                 release 1.4 (spare base)    release 1.5 (respin)
 =====================  ==========================  ==========================
-macro power            115.7 mW (spare-s3)         98.58 mW (lp-s3)
-supply current         165.3 mA a rail             140.8 mA a rail
-tile power             9.37 mW (spare-s1)          8.51 mW (lp-s2)
-static drop, top       0.97% (spare-s3)            0.83% VDD, 0.80% VSS (lp-s3)
-static drop, tile      0.265% (spare-s1)           0.244% VDD, 0.263% VSS (lp-s2)
+macro power            115.7 mW (spare-s3)         98.35 mW (lp-s4)
+supply current         165.3 mA a rail             140.5 mA a rail
+tile power             9.37 mW (spare-s1)          8.51 mW (lp-s5)
+static drop, top       0.97% (spare-s3)            0.76% VDD, 0.80% VSS (lp-s4)
+static drop, tile      0.265% (spare-s1)           0.244% VDD, 0.263% VSS (lp-s5)
 =====================  ==========================  ==========================
 
 The supply current is the power over 0.70 V. The respin's SRAMs draw clock power only in cycles with an access, so

@@ -218,29 +218,34 @@ lp-s2's tile (label lp-s1 in the script's output, on lp-s2's folder) gives the s
 against sign-off's 8.514 mW (+0.00%). lp-s3's top, with each tile at 8.514 mW: 98.584 mW against sign-off's
 98.584 mW (+0.00%).
 
-==========================================  =======  =======
-group                                       base-bd  lp-s3
-==========================================  =======  =======
-tiles                                       74.938   68.108
-SRAMs, Liberty power without leakage        14.371   3.489
-SRAMs, the specification's 3.5 mW each      17.500   17.500
-clock network (buffers, gates and wires)    2.381    2.863
-register clock pins                         2.119    2.119
-spine                                       0.682    0.693
-feeders                                     0.081    0.080
-collector and output buffer                 0.045    0.043
-op port, issue, ring, snapshot and resets   0.013    0.012
-port buffers                                0.008    0.008
-hold buffers                                0.514    0.561
-repair buffers                              1.917    1.945
-other logic                                 0.424    0.449
-leakage                                     0.701    0.712
-total                                       115.692  98.584
-==========================================  =======  =======
+==========================================  =======  =======  =======
+group                                       base-bd  lp-s3    lp-s4
+==========================================  =======  =======  =======
+tiles                                       74.938   68.108   68.108
+SRAMs, Liberty power without leakage        14.371   3.489    3.487
+SRAMs, the specification's 3.5 mW each      17.500   17.500   17.500
+clock network (buffers, gates and wires)    2.381    2.863    2.657
+register clock pins                         2.119    2.119    2.118
+spine                                       0.682    0.693    0.688
+feeders                                     0.081    0.080    0.080
+collector and output buffer                 0.045    0.043    0.042
+op port, issue, ring, snapshot and resets   0.013    0.012    0.012
+port buffers                                0.008    0.008    0.008
+hold buffers                                0.514    0.561    0.491
+repair buffers                              1.917    1.945    2.036
+other logic                                 0.424    0.449    0.419
+leakage                                     0.701    0.712    0.702
+total                                       115.692  98.584   98.349
+==========================================  =======  =======  =======
 
 The SRAMs' clock gates took 10.9 mW of Liberty power and added 0.48 mW to the clock network (the five gates and the
 SRAM chains' buffers). Against the goals: the tile 8.514 mW against at most 8.60 (-9.1% from 9.367), the macro
 98.58 mW against at most 109.9 (-14.8% from 115.69).
+
+The lp-s4 column (run lp-bd) is the top after lp-f (below), which placed the spare grid clusters again, from
+lp-s4's folder with lp-s5's tile (8.514 mW, the same groups as lp-s2's): 98.349 mW against sign-off's 98.349 mW
+(-0.00%). Its clock network is 0.21 mW below lp-s3's and its repair buffers 0.09 mW above; the other groups are
+within 0.07 mW.
 
 Own checks of the respin (lp-o1)
 --------------------------------
@@ -259,7 +264,77 @@ margins). The spare check passed on the tile's placed and final layouts and fail
 on the placed layout, with 9 beyond the bound on the final one. The 27 grid clusters kept in the cells with the most
 registers leave the spine's first stage, beside the coefficient SRAM, more than 35 um from a cluster. This is open:
 the plan's count (35 clusters) and its distance bound cannot both be kept by choosing among the grid cells, and
-lp-e's other choice was worse. The respin is therefore not yet released.
+lp-e's other choice was worse. lp-f (below) then found the cause and closed it.
 
 The respin tile's final layout, drawn from lp-b's final DEF by ``make LEVEL=vfu_tile VARIANT=lp STAGE=final picture``
-and scaled down: ``runs/vfu_tile_lp_final.png``. No picture of the respin's top is committed yet.
+and scaled down: ``runs/vfu_tile_lp_final.png``. The respin top's, from lp-f's final DEF by ``make LEVEL=vfu
+VARIANT=lp STAGE=final picture``, scaled to 160 pixels wide: ``runs/vfu_lp_final.png``.
+
+Spare distance at the top (lp-f)
+--------------------------------
+
+The spare report of lp-d's placement (``reports/spare_cells.txt``, which since lp-f also gives each grid cluster's
+registers and aim) put cluster 14, the cluster of grid cell (8, 3), at the mean of that cell's 98 registers at the
+first timing-driven placement, all of them then at y 446 to 452 um among the ring node's registers. The last
+timing-driven placement, after the chains are stitched, moved four of the spine's first stage's coefficient
+registers (``u_spine_0.coef_out[40,47,57,58]``) about 33 um south to y 416 um at x 130 um, 36 to 39 um from every
+cluster. The cell count was not the cause: with the mean as centre, every choice of 27 to 32 grid cells, computed on
+lp-d's placed registers, left the same four beyond 35 um, and with the centre of each cell's rectangle none.
+
+lp-f (``flow/common/spare.tcl`` at 6370929, ``flow/vfu/settings_lp.tcl``): each grid cluster stands at the centre of
+the rectangle around its cell's registers (``spare_grid_centre extent``), which leaves no register of the cell
+further than the cell's half-diagonal, 30 um, and is placed again at that centre of its cell's registers after the
+last timing-driven placement (``spare_grid_reseat 1``), as the clusters of the single registers already were. The
+count stays 35 (27 grid and 8 control clusters). The defaults keep the mean and one placement, so the bases rebuild
+unchanged: ``vfu_tile_spare`` and ``vfu_spare`` built with the new script gave final DEFs ``aa1425028e8f79b4...``
+and ``b76a2a24dc1dd2bb...``, as recorded. Cluster 14 moved to an aim of (115.4, 433.7) um.
+
+=====================================  ========================  =====================
+figure                                 lp-d                      lp-f
+=====================================  ========================  =====================
+spare check, register distance, place  max 38.69 um, 8 beyond     max 29.75 um, pass
+spare check, register distance, final  9 beyond                  max 29.75 um, pass
+flow setup at SS after the eco         +86.5 ps                  +78.6 ps
+flow hold at FF after the eco          +7.6 ps                   +9.7 ps
+final DEF                              ``57102488c388f852``      ``2e19d4d886c98d27``
+=====================================  ========================  =====================
+
+The flow's worst setup paths after routing are the op buffer's read pointer into issue and the spine (78.6 ps) and
+``res_ready`` into the result buffer (80.5 ps); the flow repairs port paths to 50 ps in its own timer, and above
+that their slack follows placement. The tile is unchanged (final DEF ``995fab3ba300937f...``).
+
+Sign-off after lp-f
+-------------------
+
+lp-s5, ``signoff run signoff/vfu_tile_lp.toml -j 4 --record`` on the tile as built from 39b4302's sources on this
+machine (final DEF ``995fab3ba300937f...``, the same as lp-s2's): SIGNOFF PASS, 28 passed, the same figures as
+lp-s2's (``runs/signoff.csv`` unchanged).
+
+lp-s4, ``signoff run signoff/vfu_lp.toml -j 8 --record`` on lp-f (b822551's views), 24 minutes:
+
+.. code-block:: text
+
+   goals | power_mw | 98.349 (at most 109.9)
+   slack | setup/func/SS | 0.076176 ns (at least 0), smp_valid to u_sample_buffer.u_head_gate.u_cell/ENA
+   slack | hold/func/FF | 0.010198 ns (at least 0), u_spine_0.beat_data_out[49]$_DFF_P_/QN to u_spine_0.beat_data_out[63]$_DFF_P_/SI
+   slack | output_hold/func/FF | 0.057781 ns (at least 0), u_sample_buffer.in_ready$_DFF_P_/QN to smp_ready
+   electrical | slew/func/SS | 0 pins over; worst u_in_ram_0.u_gate.u_cell/GCLK 0.3098 ns (at most 0.32)
+   clocks | port_skew/func/SS/clk | 0.010117 ns (at most 0.04715), u_spine_5.coef_valid_out$_DFF_P_/CLK at 0.5667, mean 0.5566; 0 of 639 port registers over
+   ir | drop/VDD | 0.75614 % (at most 2.4), 5.29 mV at clkbuf_2_0_0_clk (20.52, 419.85)
+   ir | drop/VSS | 0.80186 % (at most 2.4), 5.61 mV at clock_buffer_u_in_ram_0_u_macro_0 (20.52, 420.66)
+   SIGNOFF PASS vfu_lp: 30 passed; not applicable: frozen, antenna, faults, record
+
+Own checks after lp-f (lp-o2)
+-----------------------------
+
+``make own-checks-lp`` on lp-s5's and lp-s4's builds (9 minutes): ``own-checks-lp: all passed`` (scan shift,
+four-state, floorplan and cell targets, flat timing of the top with its tiles in both modes, clock arrival, the view
+check with the 5% delay derate), ``check-spares: all passed`` on both levels' placed and final layouts (the top's
+register distance at most 29.75 um, the tile's 12.58 um against 13), and ``check_views_signoff: all passed``
+(views-6: every synchronous port's view within 1 ps of flat timing on sign-off's parasitics; the most optimistic
+differences are 0.2 ps, and the largest difference, 4.9 ps on ``res_ready``'s hold at SS, is pessimistic).
+
+The view check's margins moved with the layout: op setup at SS from +97.7 ps (views-5) to +45.8 ps and sample setup
+from +69.9 to +43.3 ps, where sign-off's own setup on those ports reads 79.3 and 76.2 ps, while result hold at FF
+rose from +27.2 to +55.8 ps. Every synchronous port stays positive at SS and FF; ``doc/integration.rst`` gives the
+table.

@@ -106,4 +106,10 @@ lp-o1       both    own        +34.6    0.0       +8.0     --         --     -- 
 views-5     top     views      --       --        --       --         --     --      lp-s3's build, every synchronous port within 1 ps, ``power-respin.rst``
 lp-e        top     place      --       --        --       --         --     --      working tree after fe2ed7b, spare choice by distance, worse, taken back
 rel-13      all     GDS        --       --        --       --         --     --      fe2ed7b, stopped after the builds: all ten final DEFs as recorded
+lp-f        top     GDS        +78.6    0.0       +9.7     0          0      --      6370929, spare grid clusters placed again, spare check passes, ``power-respin.rst``
+lp-s5       tile    sign-off   +34.6    0.0       +8.2     0          0      3468.3  39b4302's build, SIGNOFF PASS, with --record, 8.514 mW
+lp-s4       top     sign-off   +76.2    0.0       +10.2    0          0      4273.0  b822551, SIGNOFF PASS, with --record, 98.35 mW, ``power-respin.rst``
+lp-o2       both    own        +34.6    0.0       +8.2     --         --     --      552f879, lp-s5/s4's builds, every own check and spare check passes
+views-6     top     views      --       --        --       --         --     --      552f879, lp-s4's build, every synchronous port within 1 ps, ``power-respin.rst``
+lp-bd       both    power      --       --        --       --         --     --      552f879, breakdown of lp-s5/s4, 8.514 and 98.349 mW, ``power-respin.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -281,7 +281,7 @@ faults, and the plan was corrected before the work started.
      - The views keep their form (checks derated, delay arcs not), and the consumer derates the delay arcs, as the
        top does with the tile's views. The respin's view check derates the macro's delay arcs by 5%
        (``--delay-derate 5``), and the integration notes state the convention.
-     - the respin's view check and ``make views-flat-lp`` (``runs/power-respin.rst``)
+     - the respin's view check and ``make views-flat-lp`` (views-6, and again in rel-14; ``runs/power-respin.rst``)
    * - L2
      - The corrected check would fail every released top: with the output derate, result hold at FF is -1.9 ps on
        1.1, -1.8 ps on 1.2, -0.6 ps on the grade and -6.4 ps on the spare top and its revision, and the view check
@@ -290,7 +290,8 @@ faults, and the plan was corrected before the work started.
      - Released tops keep the view check that they were signed off with. Their margins with the derate stay
        measured by ``make views-flat`` outside the own checks, listed as misses in signoff/pending, and the
        integration notes give the hold that the SoC must add at those ports.
-     - the release run of 1.5 and signoff/pending
+     - the release run of 1.5 (rel-14: every earlier configuration PASS, every own check passes) and
+       signoff/pending
    * - L3
      - An output hold budget in the shared constraints breaks the released tops: ``set_output_delay -min -60`` on
        the result outputs would take 1.1's result hold from +58.3 to about -2 ps and the grade's from +36.8 to about
@@ -298,7 +299,7 @@ faults, and the plan was corrected before the work started.
      - medium
      - The budget is set by the respin's own variable (``VFU_OUTPUT_HOLD_PS``), and the constraints' default of 0
        leaves the 943 ps releases and the grade as they were.
-     - final DEFs of 1.1 to 1.4 equal to rel-12's in the release run
+     - final DEFs of 1.1 to 1.4 equal to rel-12's in the release run (rel-14)
    * - L4
      - A register that tells the respin apart fails the locked bench or goes untested: the locked ring case reads
        ``ID`` as 0x57, ``PARAM`` as 0x1C and unused addresses as 0.

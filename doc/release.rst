@@ -1,28 +1,73 @@
-Release 1.5 (not yet released)
-==============================
+Release 1.5
+===========
 
-Release 1.5 is to be a respin of both levels for power at 943 ps with release 1.4's function at metal revision 1
-(``vfu_tile_lp``, ``vfu_lp``; ``runs/power-respin.rst``). It is not released: no release run of all ten
-configurations has been made, and the spare check fails at the respin's top. What stands:
+Release 1.5 of the Wattlebird-VFU hard macro is commit 552f879, tagged ``v1.5``. It is a respin of both levels for
+power at 943 ps (``vfu_tile_lp``, ``vfu_lp``) with release 1.4's function at metal revision 1, so that ``PARAM`` reads
+``0x1C`` and software sees no difference from the metal revision. One ``make signoff SIGNOFF_FLAGS=--release`` from a
+fresh clone with an empty build folder (run rel-14, 197 minutes) built all ten configurations of releases 1.1 to
+1.5 in four chains side by side, ran the sign-off command with its release bars on each (the tiles side by side, the
+tops one at a time) and then the own checks of every release. Every configuration gave SIGNOFF PASS, and every own
+check passed.
+
+The respin
+----------
 
 * Sources: ``rtl/`` with ``eco/eco1`` and ``eco/eco2``, then two RTL patches in ``eco/lp``: the register file's load
-  word held at 0 outside a load, and each SRAM's clock gated by its chip enable. The locked benches pass on the
-  patched copy unchanged (``make lp-function``, in CI).
-* Sign-off: SIGNOFF PASS on ``vfu_tile_lp`` (lp-s2) and ``vfu_lp`` (lp-s3). Power at the workload 8.514 mW a tile
-  (goal at most 8.60 mW, -9.1% from 1.4's 9.37 mW) and 98.58 mW for the macro (goal at most 109.9 mW, -14.8% from
-  115.7 mW). Tile setup +34.6 ps at SS and hold +8.2 ps at FF; top setup +86.3 ps, hold +8.0 ps. Static drop 0.263%
-  (tile) and 0.83% (top). Both LEFs equal 1.1's.
-* Views: the view check derates the macro's delay arcs by 5%, and every synchronous port keeps a positive margin
-  through the views at SS and FF (least: result hold +27.2 ps at FF); views-flat finds every port within 1 ps of flat
-  timing on sign-off's parasitics (views-5, ``doc/integration.rst``).
-* Own checks: every release 1.1 own check passes on the respin (lp-o1); the spare check fails at the top, 8 registers
-  of the spine's first stage more than 35 um from a cluster (max 38.69 um) on the placed layout and 9 on the final,
-  with the plan's 35 clusters.
-* Releases 1.1 to 1.4: a fresh clone of fe2ed7b (rel-13, stopped after its builds) rebuilt all eight to the final
-  DEFs of rel-12.
+  word held at 0 outside a load, and each SRAM's clock gated by its chip enable. The locked benches, with release
+  1.4's bench patches, pass on the patched copy and on both netlists unchanged (``make lp-function``, in CI).
+* Drop-in: outlines, pins, pin order and power grid are 1.1's; both LEFs equal ``views/vfu_tile.lef`` and
+  ``views/vfu.lef``, the top uses the respin's tile, and the timing views are ``views/vfu_tile_lp/`` and
+  ``views/vfu_lp/``.
+* Power at the workload: 8.514 mW a tile against the goal of at most 8.60 mW (-9.1% from 1.4's 9.367 mW) and
+  98.349 mW for the macro against at most 109.9 mW (-15.0% from 115.692 mW). The breakdown by group, before and
+  after, and each round of measures are in ``runs/power-respin.rst``; the largest savings are the SRAMs' clock power
+  (14.37 to 3.49 mW of Liberty power at the top) and the register file's data power (1.05 to 0.19 mW a tile).
+* Timing: tile setup +34.6 ps at SS and hold +8.2 ps at FF; top setup +76.2 ps and hold +10.2 ps, output hold at FF
+  +57.8 ps with the respin's 50 ps output hold budget. Static drop 0.263% (tile) and 0.80% (top).
+* Spare cells to release 1.4's plan: 22 clusters a tile and 35 at the top, every register within 12.58 um of a
+  cluster in the tile and 29.75 um at the top; the top's grid clusters stand at the centre of their cells' registers'
+  rectangle and are placed again after the last timing-driven placement (plan, Spare cells).
+* Views: the view check derates the macro's delay arcs by 5% as an SoC does, and every synchronous port keeps a
+  positive margin at SS and FF (least: sample hold +32.6 ps at FF); every port's view is within 1 ps of flat timing on
+  sign-off's parasitics (views-6; margins by interface in ``doc/integration.rst``).
 
-Open before the release: the spare distance at the respin's top, then one ``make signoff SIGNOFF_FLAGS=--release``
-from a fresh clone, and the tag ``v1.5``.
+Releases 1.1 to 1.4 are unchanged: rel-14 rebuilt the final DEFs of ``vfu_tile``, ``vfu``, ``vfu_eco1``,
+``vfu_tile_1200``, ``vfu_1200``, ``vfu_tile_spare``, ``vfu_spare`` and ``vfu_eco2`` with the same SHA-256 as rel-12
+(``9b5e4e134b9dc395...``, ``f6eabdea8ed1476e...``, ``1845042212caf263...``, ``e7d0e202a34c1601...``,
+``5796e7b1c551d230...``, ``aa1425028e8f79b4...``, ``b76a2a24dc1dd2bb...``, ``e14ba4143cae6927...``), and the respin's
+as lp-s5 and lp-s4 (``995fab3ba300937f...``, ``2e19d4d886c98d27...``). The shared flow scripts gained variables for
+the respin with the old behaviour as default.
+
+Verdicts
+--------
+
+The verdict lines of rel-14 (``runs/release-1.rst``)::
+
+    SIGNOFF PASS vfu_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_1200: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_1200: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_tile_spare: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_spare: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco2: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_lp: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_lp: 30 passed; not applicable: lock, frozen, antenna, faults
+
+The lock check is not applicable in a clone that has no copy of the locked files beside it; lp-s5 and lp-s4
+compared the respin's locked files and passed it.
+
+Known limitations
+-----------------
+
+* Releases 1.1 to 1.4 keep their views and the view check they were signed off with; through the views with the
+  SoC's derate on sign-off's parasitics their result outputs fall short of hold at FF by 0.6 to 6.4 ps, listed in
+  ``signoff/pending`` with the hold to add in ``doc/integration.rst``.
+* The respin's op and sample setup margins through the views at SS (+45.8 and +43.3 ps) are below lp-s3's layout's
+  (+97.7 and +69.9 ps): the flow repairs port paths to 50 ps in its own timer, and above that they follow placement.
+* The respin's SRAM clock gates make its supply current follow the traffic: with every SRAM accessed in every cycle
+  the macro draws up to 2.85 mW more than at the workload (``doc/integration.rst``).
+* CI runs the respin's function checks; its layout, sign-off and own checks run only in ``make signoff``.
 
 Release 1.4
 ===========

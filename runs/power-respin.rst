@@ -338,3 +338,11 @@ The view check's margins moved with the layout: op setup at SS from +97.7 ps (vi
 from +69.9 to +43.3 ps, where sign-off's own setup on those ports reads 79.3 and 76.2 ps, while result hold at FF
 rose from +27.2 to +55.8 ps. Every synchronous port stays positive at SS and FF; ``doc/integration.rst`` gives the
 table.
+
+Release run
+-----------
+
+rel-14 (``runs/release-1.rst``), ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 552f879 with an empty
+build folder, rebuilt the respin to lp-s5's and lp-f's final DEFs and gave SIGNOFF PASS on ``vfu_tile_lp`` and
+``vfu_lp`` with lp-s5's and lp-s4's figures, beside the eight configurations of releases 1.1 to 1.4; every own check
+of the respin passed (SLVT 2.2% in the tile and 2.5% at the top). 552f879 is tagged ``v1.5``.

@@ -21,6 +21,8 @@ rel-9       08c2030      none                  72 min      tile PASS, top PASS, 
 rel-10      ab8f8bb      ``--release``         119 min     all five PASS, every own check of three releases passes
 rel-11      677c07f      ``--release``         --          stopped: out of memory with three top runs side by side
 rel-12      5375711      ``--release``         176 min     all eight PASS, every own check of four releases passes
+rel-13      fe2ed7b      ``--release``         --          stopped after the builds: all ten final DEFs as recorded
+rel-14      552f879      ``--release``         197 min     all ten PASS, every own check of five releases passes
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -165,6 +167,37 @@ Its verdict lines::
     SIGNOFF PASS vfu_tile_spare: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS vfu_spare: 31 passed; not applicable: frozen, antenna, faults
     SIGNOFF PASS vfu_eco2: 32 passed; not applicable: antenna, faults
+
+rel-13 was a first release run of 1.5 from a fresh clone of fe2ed7b, stopped once its builds had shown all ten final
+DEFs equal to those recorded (``runs/power-respin.rst``), since the spare check failed at the respin's top.
+
+rel-14 is the run of release 1.5: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 552f879 with an empty
+build folder and an empty ``HOME``, started at 16:46 and ended at 20:03, 197 minutes by the log's times. From
+be95e1b ``make signoff`` builds four chains side by side (releases 1.1 and 1.2, the grade, the spare base with its
+metal revision, and the respin), and then signs off each chain's levels and runs its own checks, the tops taking
+turns on one lock at 8 jobs. The builds took 8 minutes, and all ten final DEFs have the same SHA-256 as those
+recorded: 1.1 to 1.4 as rel-12 (``9b5e4e134b9dc395...``, ``f6eabdea8ed1476e...``, ``1845042212caf263...``,
+``e7d0e202a34c1601...``, ``5796e7b1c551d230...``, ``aa1425028e8f79b4...``, ``b76a2a24dc1dd2bb...``,
+``e14ba4143cae6927...``), the respin's tile as lp-s2 and lp-s5 (``995fab3ba300937f...``) and its top as lp-f and
+lp-s4 (``2e19d4d886c98d27...``). The four tile runs went side by side (12 minutes each, with a CI run of c494160 beside
+them that passed in 613 s), and the six tops' runs took turns, 24 to 31 minutes each, in the order ``vfu_spare``,
+``vfu_lp``, ``vfu``, ``vfu_1200``, ``vfu_eco2``, ``vfu_eco1``; the last own checks (1.1's and 1.2's) ended 14 minutes
+after the last top. The record check held each configuration's figures to ``runs/signoff.csv``, and the respin's
+equal lp-s5's and lp-s4's (8.5136 and 98.349 mW, top setup +76.2 ps and hold +10.2 ps). The lock check was not
+applicable, since the clone has no copy of the locked files beside it. The own checks of every release passed every
+item, the spare check on both levels of the spare base and of the respin included. Memory was not logged. Its
+verdict lines::
+
+    SIGNOFF PASS vfu_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_1200: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_1200: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_tile_spare: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_spare: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco2: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_lp: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_lp: 30 passed; not applicable: lock, frozen, antenna, faults
 
 Figures
 -------

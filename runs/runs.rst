@@ -112,4 +112,5 @@ lp-s4       top     sign-off   +76.2    0.0       +10.2    0          0      427
 lp-o2       both    own        +34.6    0.0       +8.2     --         --     --      552f879, lp-s5/s4's builds, every own check and spare check passes
 views-6     top     views      --       --        --       --         --     --      552f879, lp-s4's build, every synchronous port within 1 ps, ``power-respin.rst``
 lp-bd       both    power      --       --        --       --         --     --      552f879, breakdown of lp-s5/s4, 8.514 and 98.349 mW, ``power-respin.rst``
+rel-14      all     sign-off   +34.6    0.0       +5.8     0          0      --      552f879, SIGNOFF PASS on all ten under --release, tag v1.5, ``release-1.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -6,37 +6,35 @@ file, eight 16x16 multipliers and two banks of 40-bit accumulators, sit in one c
 sample ports, five 256x128 SRAMs, the spine that feeds the column and the result collector: 64 multiply-accumulates
 per cycle, bit-exact against the Python model in `model/`.
 
-<img src="runs/vfu_final.png" alt="routed top: tile column, north SRAM row, output SRAMs on the east edge" width="100">
+<img src="runs/vfu_lp_final.png" alt="routed top: tile column, north SRAM row, output SRAMs on the east edge" width="100">
 
-Releases 1.1 to 1.4 are signed off: one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 5375711 (tag
-`v1.4`, run rel-12) gave SIGNOFF PASS on all eight configurations, with every own check passing. Release 1.5, a respin
-of both levels for power (`vfu_tile_lp`, `vfu_lp`), passes sign-off at both levels but is not yet released (below).
+Releases 1.1 to 1.5 are signed off. Release 1.5 (tag `v1.5`) is a respin of both levels for power (`vfu_tile_lp`,
+`vfu_lp`) with release 1.4's function; one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 552f879
+(run rel-14) gave SIGNOFF PASS on all ten configurations of releases 1.1 to 1.5, with every own check passing.
 `doc/release.rst` gives every release, its figures and its limitations; `runs/runs.rst` lists every run.
 
 ## Targets against the latest signed-off figures
 
-Release 1.4 (spare base `vfu_tile_spare`, `vfu_spare`; metal revision `vfu_eco2`) at 943 ps, with the respin's
-figures beside it. Each figure names its run.
+Release 1.5 at 943 ps, from its sign-off runs in rel-14 (the same layouts as lp-s5 and lp-s4), with release 1.4's
+power beside it.
 
-| target | specification | release 1.4 | respin (1.5, not released) |
-|---|---|---|---|
-| core clock, tile | 943 ps at SS, 5% OCV | setup +47.5 ps, hold +5.8 ps at FF (spare-s1) | +34.6, +8.2 ps (lp-s2) |
-| core clock, top | 943 ps at SS, 5% OCV | setup +75.5 ps, hold +7.7 ps (spare-s3, eco2-s2) | +86.3, +8.0 ps (lp-s3) |
-| throughput, latency | 64 MACs a cycle; top T+14, tile T+8 | 64, T+11, T+7 (spare-s3, spare-s1) | the same (lp-s3, lp-s2) |
-| outlines | die at most 107,426 / 5,618 um2 | 107,425.8 / 5,617.8 um2; LEFs equal 1.1's (spare-s3) | the same (lp-s3) |
-| static IR drop | top 2.4%, tile 0.6% | 0.97%, 0.265% (spare-s3, spare-s1) | 0.83%, 0.263% (lp-s3, lp-s2) |
-| DRC, LVS | clean | clean (spare-s1, spare-s3, eco2-s2) | clean (lp-s2, lp-s3) |
-| SLVT share | at most 28% | tile 2.0%, top 2.3% (spare-o1) | passes (lp-o1) |
-| power, workload | goal: tile 8.60, macro 109.9 mW | tile 9.37, macro 115.7 mW (spare-s1, spare-s3) | 8.51, 98.58 mW (lp-s2, lp-s3) |
-| views through a derating SoC | -- | result hold -6.4 ps at FF, a miss (views-4) | least +27.2 ps, within 1 ps of flat (views-5) |
-| spare cells | 35 um from a cluster at the top | 630 at the top, 396 a tile (spare-o1) | top fails: 38.69 um (lp-o1) |
+| target | specification | release 1.5 (`vfu_tile_lp`, `vfu_lp`) |
+|---|---|---|
+| core clock, tile | 943 ps at SS, 5% OCV | setup +34.6 ps, hold +8.2 ps at FF (rel-14) |
+| core clock, top | 943 ps at SS, 5% OCV | setup +76.2 ps, hold +10.2 ps at FF (rel-14) |
+| throughput, latency | 64 MACs a cycle; top T+14, tile T+8 | 64, T+11, T+7 (rel-14) |
+| outlines | die at most 107,426 / 5,618 um2 | 107,425.8 / 5,617.8 um2; LEFs equal 1.1's (rel-14) |
+| static IR drop | top 2.4%, tile 0.6% | 0.80%, 0.263% (rel-14) |
+| DRC, LVS | clean | clean (rel-14) |
+| SLVT share | at most 28% | tile 2.2%, top 2.5% (rel-14, own checks) |
+| power, workload | goal: tile 8.60, macro 109.9 mW | 8.51, 98.35 mW; 1.4: 9.37, 115.7 mW (rel-14, spare-s1, spare-s3) |
+| views through a derating SoC | every synchronous port positive | least +32.6 ps at FF, within 1 ps of flat timing (views-6) |
+| spare cells | 35 um from a cluster at the top | 630 at the top, max 29.75 um; 396 a tile (lp-o2) |
 
 ## Closed and open
 
-- Closed: releases 1.1 (c147dea), 1.2 (e0a9de1), 1.3 (ab8f8bb) and 1.4 (5375711), each signed off under
-  `--release`; hand-off views in `views/`; the own checks of each release.
-- Open: release 1.5 is not released. The spare check fails at the respin's top (8 spine registers beyond the 35 um
-  bound with the plan's 35 clusters), and its release run has not been made.
+- Closed: releases 1.1 (c147dea), 1.2 (e0a9de1), 1.3 (ab8f8bb), 1.4 (5375711) and 1.5 (552f879), each signed off
+  under `--release`; hand-off views in `views/`; the own checks of each release.
 - Open: the views of 1.1 to 1.4 leave out the SoC's derate on the macro's delay arcs; the hold an SoC must add at
   their result outputs (0.6 to 6.4 ps) is in `doc/integration.rst` and in `signoff/pending`.
 - Open: the DRC deck samples windows; the SRAM is a black box in LVS with a typical-only view; the kit has no antenna
@@ -61,7 +59,7 @@ Python 3.11 with pytest, which `.ci/run` installs.
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. The test command that CI runs
 is `make ci`: the model tests, the sign-off command's function checks of every source set (1.1, both ECOs and the
 respin), the tile and top through placement with their layout checks, the tile's equivalence proof and early
-sign-off check, and the grade's tile through global placement (646 s for e6caccf with an empty `HOME`). Routed
+sign-off check, and the grade's tile through global placement (613 s for c494160 with an empty `HOME`). Routed
 layouts, whole sign-off runs and own checks run in `make signoff`. `doc/integration.rst` describes the views and how
 the macro is placed, powered, clocked, tested and timed.
 

@@ -8,7 +8,10 @@ VARIANT := $(GRADE)
 endif
 NAME := $(LEVEL)$(if $(VARIANT),_$(VARIANT))
 BUILD := build/$(NAME)
-TILE_BUILD := build/vfu_tile$(if $(VARIANT),_$(VARIANT))
+# a derivative of the top reuses a signed-off tile: the one with a wider outline (VARIANT=wide) takes the respin's
+tile_variant_wide := lp
+TILE_VARIANT := $(if $(VARIANT),$(or $(tile_variant_$(VARIANT)),$(VARIANT)))
+TILE_BUILD := build/vfu_tile$(if $(TILE_VARIANT),_$(TILE_VARIANT))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON := designs/$(NAME).json
 ABSTRACT_FROM ?= final
@@ -19,11 +22,12 @@ VFU_CLOCK_PERIOD_PS := $(or $(grade_period_$(GRADE)),$(error no period for grade
 export VFU_CLOCK_PERIOD_PS GRADE
 endif
 
-# the respin's output hold budget at the ports on clk (doc/plan.rst); other builds, and the respin's tile when its top
-# makes it, keep the constraints' default of 0
+# the output hold budget at the ports on clk of the respin and of the derivative (doc/plan.rst); other builds, and the
+# respin's tile when its top makes it, keep the constraints' default of 0
 output_hold_lp := 50
-ifeq ($(LEVEL)$(VARIANT),vfulp)
-VFU_OUTPUT_HOLD_PS := $(output_hold_lp)
+output_hold_wide := 50
+ifneq ($(and $(filter vfu,$(LEVEL)),$(output_hold_$(VARIANT))),)
+VFU_OUTPUT_HOLD_PS := $(output_hold_$(VARIANT))
 export VFU_OUTPUT_HOLD_PS
 else
 VFU_OUTPUT_HOLD_PS :=
@@ -50,10 +54,17 @@ stage_common = tools/tools.mk $(addprefix flow/common/,setup.tcl report.tcl scan
   $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl flow/$(LEVEL)/*_procs.tcl) \
   $(foreach base,$(variant_bases_$(VARIANT)),$(wildcard flow/$(LEVEL)/settings_$(base).tcl)) \
   $(if $(VARIANT),$(wildcard flow/$(LEVEL)/settings_$(VARIANT).tcl)) \
-  $(wildcard constraints/$(LEVEL)_*.sdc)
+  $(wildcard constraints/$(LEVEL)_*.sdc) $(variant_inputs_$(VARIANT))
 
 # settings that a variant's own settings file sources first
 variant_bases_lp := spare
+variant_bases_wide := spare lp
+# scripts that a variant's own stage scripts source
+variant_inputs_wide := flow/vfu/columns_wide.tcl
+
+# a variant may lay out a stage with a script of its own, flow/LEVEL/STAGE_VARIANT.tcl, such as the derivative's
+# floorplan
+stage_script = $(or $(if $(VARIANT),$(wildcard flow/$(LEVEL)/$(1)_$(VARIANT).tcl)),flow/$(LEVEL)/$(1).tcl)
 
 # the top maps the tile and the SRAM by their slow views
 blackboxes_vfu := vfu_tile
@@ -64,15 +75,15 @@ export BLACKBOXES MACRO_LIBS
 
 # stage inputs: a stage reruns when the content of one of these changes
 inputs_synth = tools/synth.tcl tools/tools.mk $(DESIGN_JSON) $(design_files) constraints/$(LEVEL)_func.sdc $(MACRO_LIBS)
-inputs_floorplan = $(BUILD)/synth.v flow/$(LEVEL)/floorplan.tcl $(stage_common) $(needs_floorplan_$(LEVEL))
-inputs_pdn = $(BUILD)/floorplan.odb flow/$(LEVEL)/pdn.tcl $(stage_common)
-inputs_scan = $(BUILD)/pdn.odb flow/$(LEVEL)/scan.tcl $(stage_common)
-inputs_gplace = $(BUILD)/scan.odb flow/$(LEVEL)/gplace.tcl $(stage_common)
-inputs_place = $(BUILD)/gplace.odb flow/$(LEVEL)/place.tcl $(stage_common)
-inputs_cts = $(BUILD)/place.odb flow/$(LEVEL)/cts.tcl $(stage_common)
-inputs_route = $(BUILD)/cts.odb flow/$(LEVEL)/route.tcl $(stage_common)
-inputs_eco = $(BUILD)/route.odb flow/$(LEVEL)/eco.tcl flow/common/eco.tcl $(stage_common)
-inputs_final = $(BUILD)/eco.odb flow/$(LEVEL)/final.tcl flow/common/stream.py $(stage_common) $(needs_final_$(LEVEL))
+inputs_floorplan = $(BUILD)/synth.v $(call stage_script,floorplan) $(stage_common) $(needs_floorplan_$(LEVEL))
+inputs_pdn = $(BUILD)/floorplan.odb $(call stage_script,pdn) $(stage_common)
+inputs_scan = $(BUILD)/pdn.odb $(call stage_script,scan) $(stage_common)
+inputs_gplace = $(BUILD)/scan.odb $(call stage_script,gplace) $(stage_common)
+inputs_place = $(BUILD)/gplace.odb $(call stage_script,place) $(stage_common)
+inputs_cts = $(BUILD)/place.odb $(call stage_script,cts) $(stage_common)
+inputs_route = $(BUILD)/cts.odb $(call stage_script,route) $(stage_common)
+inputs_eco = $(BUILD)/route.odb $(call stage_script,eco) flow/common/eco.tcl $(stage_common)
+inputs_final = $(BUILD)/eco.odb $(call stage_script,final) flow/common/stream.py $(stage_common) $(needs_final_$(LEVEL))
 inputs_abstract = $(BUILD)/$(ABSTRACT_FROM).odb flow/$(LEVEL)/abstract.tcl flow/common/abstract.tcl $(stage_common)
 settings_synth = BLACKBOXES=$(BLACKBOXES)
 settings_abstract = ABSTRACT_FROM=$(ABSTRACT_FROM)
@@ -99,7 +110,7 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
 
 $(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	@mkdir -p $(BUILD)/logs
-	$(call place_and_route,flow/$(LEVEL)/$*.tcl,$(BUILD)/logs/$*.log)
+	$(call place_and_route,$(call stage_script,$*),$(BUILD)/logs/$*.log)
 
 # abstract: the LEF, and each corner's timing view in a session of its own
 abstract: $(BUILD)/abstract/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(LEVEL)_$(corner).lib)
@@ -126,7 +137,7 @@ ifneq ($(LEVEL),vfu_tile)
 $(tile_views) $(TILE_BUILD)/final.gds: tile-abstract ;
 .PHONY: tile-abstract
 tile-abstract:
-	$(MAKE) LEVEL=vfu_tile BUILD=$(TILE_BUILD) DESIGN_JSON=designs/$(notdir $(TILE_BUILD)).json final abstract
+	$(MAKE) LEVEL=vfu_tile VARIANT=$(TILE_VARIANT) BUILD=$(TILE_BUILD) DESIGN_JSON=designs/$(notdir $(TILE_BUILD)).json final abstract
 endif
 
 # layout checks on the tile's placed database
@@ -168,6 +179,7 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/lp.mk
+include flow/wide.mk
 include scripts/spares.mk
 
 .PHONY: test check-top-layout signoff-function eco1-function early ci signoff
@@ -268,10 +280,11 @@ worst-paths-1200:
 	  --label "$(or $(RUN),$$(git rev-parse --short HEAD))" --out runs/worst-paths-1200.rst
 
 # every level to GDS from a clean checkout: releases 1.1 and 1.2 (the 1.2 eco on the 1.1 top's final database), the
-# 1.2 GHz grade, release 1.4 (the spare base and the metal-only eco on its top's final database) and release 1.5 (the
-# respin for power, from its own patched copy). The four chains build side by side (4 threads for a tile, 8 for a
-# top), and then each signs off its levels, tiles first, and runs its own checks; the patched 1.2 sources come first,
-# since the other chains read them
+# 1.2 GHz grade, release 1.4 (the spare base and the metal-only eco on its top's final database), release 1.5 (the
+# respin for power, from its own patched copy) and release 1.6 (the derivative with a wider outline on the respin's
+# tile, after it). The four chains build side by side (4 threads for a tile, 8 for a top), and then each signs off
+# its levels, tiles first, and runs its own checks; the patched 1.2 sources come first, since the other chains read
+# them
 .PHONY: signoff-builds build-releases build-grade build-spare signoff-releases signoff-grade signoff-spare signoff-lp
 build-releases:
 	$(MAKE) LEVEL=vfu_tile final abstract
@@ -292,10 +305,11 @@ signoff-builds:
 	$(MAKE) eco1-source
 	$(MAKE) build-releases > build/logs-build-releases.log 2>&1 & releases=$$!; \
 	  $(MAKE) build-grade > build/logs-build-grade.log 2>&1 & grade=$$!; \
-	  $(MAKE) build-lp > build/logs-build-lp.log 2>&1 & lp=$$!; \
+	  { $(MAKE) build-lp > build/logs-build-lp.log 2>&1 && $(MAKE) build-wide > build/logs-build-wide.log 2>&1; } & lp=$$!; \
 	  $(MAKE) build-spare > build/logs-build-spare.log 2>&1; spare=$$?; \
 	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
-	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log build/logs-build-spare.log build/logs-build-lp.log; \
+	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log build/logs-build-spare.log build/logs-build-lp.log \
+	    build/logs-build-wide.log; \
 	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0 -a $$lp = 0
 
 # each chain's sign-off runs and own checks all run, whatever an earlier one gave; 4 jobs a tile run keeps the four
@@ -324,7 +338,7 @@ signoff-grade:
 signoff-spare:
 	$(call signoff_lane,vfu_tile_spare vfu_spare vfu_eco2,own-checks-spare own-checks-eco2)
 signoff-lp:
-	$(call signoff_lane,vfu_tile_lp vfu_lp,own-checks-lp)
+	$(call signoff_lane,vfu_tile_lp vfu_lp vfu_wide,own-checks-lp own-checks-wide)
 
 signoff: signoff-builds
 	$(MAKE) signoff-releases > build/logs-signoff-releases.log 2>&1 & releases=$$!; \

@@ -10,6 +10,10 @@ import sys
 # targets of the specification
 UTILISATION = (0.50, 0.54)
 ASPECT = (3.6, 4.4)
+# the derivative with two tile columns: width to height, and the die area of the specification
+WIDE_ASPECT = (0.60, 0.75)
+DIE_AREA_MAX = 107426.0
+ROWS_WIDE = 4
 TILES = 8
 TILE_CHANNEL_MAX = 12.0
 WEST_STRIP_MIN = 15.0
@@ -196,14 +200,23 @@ def standard_area(layout, masters):
     return area
 
 
-def check_outline(report, layout, masters):
+def check_outline(report, layout, masters, wide):
     width = layout.core[2] - layout.core[0]
     height = layout.core[3] - layout.core[1]
     utilisation = standard_area(layout, masters) / (width * height)
     report.item("utilisation", UTILISATION[0] <= utilisation <= UTILISATION[1],
                 f"{100 * utilisation:.1f}% of the core with tiles and srams, target 52%")
-    report.item("aspect", ASPECT[0] <= height / width <= ASPECT[1],
-                f"core {width:.2f} x {height:.2f} um, 1:{height / width:.2f}, target about 1:4")
+    if not wide:
+        report.item("aspect", ASPECT[0] <= height / width <= ASPECT[1],
+                    f"core {width:.2f} x {height:.2f} um, 1:{height / width:.2f}, target about 1:4")
+        return
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    report.item("aspect", WIDE_ASPECT[0] <= die_width / die_height <= WIDE_ASPECT[1],
+                f"die {die_width:.3f} x {die_height:.3f} um, width to height {die_width / die_height:.3f}, "
+                f"target {WIDE_ASPECT[0]} to {WIDE_ASPECT[1]}")
+    report.item("die area", die_width * die_height <= DIE_AREA_MAX,
+                f"{die_width * die_height:.1f} um2, at most {DIE_AREA_MAX:.0f}")
 
 
 def check_column(report, layout, masters):
@@ -232,6 +245,45 @@ def check_column(report, layout, masters):
                 f"channels {min(channels):.2f} to {max(channels):.2f} um, west strip {west_strip:.2f} um, "
                 f"east strip {east_strip:.2f} um" + ("; " + "; ".join(problems) if problems else ""))
     return (boxes[0][0], boxes[-1][1], boxes[0][2], boxes[0][3])
+
+
+def check_columns(report, layout, masters, settings):
+    """The derivative's two columns: tiles 0 to 3 in the west from north to south, 4 to 7 in the east from south to
+    north, rows level across both, the south row on the core's south edge; the strips and the middle channel."""
+    names = [f"u_tile_{index}" for index in range(TILES)]
+    missing = [name for name in names if layout.components.get(name, {}).get("master") != TILE_MASTER]
+    extra = set(find_macros(layout, TILE_MASTER)) - set(names)
+    if missing or extra:
+        report.item("tile columns", False, f"missing {' '.join(missing) or 'none'}, unexpected {' '.join(sorted(extra)) or 'none'}")
+        return None
+    boxes = {name: box(layout, masters, name) for name in names}
+    west = [boxes[f"u_tile_{index}"] for index in range(ROWS_WIDE)]
+    east = [boxes[f"u_tile_{index}"] for index in range(2 * ROWS_WIDE - 1, ROWS_WIDE - 1, -1)]
+    problems = []
+    if any(layout.components[name]["orient"] != "N" for name in names):
+        problems.append("a tile is not unrotated")
+    for label, column in (("west", west), ("east", east)):
+        if len({round(b[0], 3) for b in column}) != 1:
+            problems.append(f"{label} tiles not in one column")
+    if [round(b[1], 3) for b in west] != [round(b[1], 3) for b in east]:
+        problems.append("rows not level across the columns, or tiles 4 to 7 not from south to north")
+    channels = [west[index][1] - west[index + 1][3] for index in range(ROWS_WIDE - 1)]
+    if any(channel <= 0 or channel > TILE_CHANNEL_MAX for channel in channels):
+        problems.append("row channels out of (0, 12] um or tiles 0 to 3 not from north to south")
+    if west[-1][1] - layout.core[1] > 1.0:
+        problems.append("the south row not on the core's south edge")
+    west_strip = west[0][0] - layout.core[0]
+    middle = east[0][0] - west[0][2]
+    east_strip = layout.core[2] - east[0][2]
+    if west_strip < WEST_STRIP_MIN:
+        problems.append(f"west strip {west_strip:.2f} um")
+    target = float(settings.get("middle_channel", "nan"))
+    if not abs(middle - target) <= 0.2:
+        problems.append(f"middle channel {middle:.2f} um against the plan's {target}")
+    report.item("tile columns", not problems,
+                f"row channels {min(channels):.2f} to {max(channels):.2f} um, west strip {west_strip:.2f} um, "
+                f"middle channel {middle:.2f} um, east strip {east_strip:.2f} um" + ("; " + "; ".join(problems) if problems else ""))
+    return (west[0][0], west[-1][1], east[0][2], west[0][3])
 
 
 def check_srams(report, layout, masters, column):
@@ -463,8 +515,9 @@ def main():
         margin = float(settings["core_margin"])
         floorplan = Layout(arguments.floorplan, margin)
         placed = Layout(arguments.placed, margin)
-        check_outline(report, floorplan, masters)
-        column = check_column(report, floorplan, masters)
+        wide = settings.get("tile_columns", "1") == "2"
+        check_outline(report, floorplan, masters, wide)
+        column = (check_columns if wide else check_column)(report, floorplan, masters, *([settings] if wide else []))
         if column is None:
             raise ValueError("no tile column to place the rest against")
         east_srams = check_srams(report, floorplan, masters, column)

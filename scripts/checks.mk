@@ -161,7 +161,9 @@ GRADE_SETTINGS ?= 1200
 GRADE_TOP_FLOORPLAN ?= $(GRADE_TOP_BUILD)/floorplan.def
 GRADE_TOP_CHAINS ?= $(GRADE_TOP_BUILD)/reports/scan_chains.txt
 GRADE_CHECKS_NAME ?= own-checks-1200
-grade_settings = --settings flow/$(1)/settings.tcl $(addprefix --settings ,$(wildcard flow/$(1)/settings_$(GRADE_SETTINGS).tcl))
+# a level's settings, then its grade's or variant's; GRADE_SETTINGS_vfu_tile names the tile's where it differs
+grade_settings = --settings flow/$(1)/settings.tcl \
+  $(addprefix --settings ,$(wildcard flow/$(1)/settings_$(or $(GRADE_SETTINGS_$(1)),$(GRADE_SETTINGS)).tcl))
 
 # the functional constraints fall back to 943 ps without the grade's period in the environment, so every check that
 # reads them gets it
@@ -297,4 +299,25 @@ own-checks-lp:
 views-flat-lp:
 	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_lp VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_lp \
 	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_lp) \
+	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1
+
+# the release 1.1 checks and the spare check on the derivative with a wider outline, as on the respin, with its own
+# top's databases, sign-off run, views and output hold budget, and the respin's tile; the floorplan check holds the
+# top to the derivative's own targets (two tile columns, aspect, die area, channels)
+wide_checks = GRADE_PERIOD=943 GRADE_SETTINGS=wide GRADE_SETTINGS_vfu_tile=lp GRADE_OUTPUT_HOLD=$(output_hold_wide) GRADE_VIEW_DERATE=5 \
+  GRADE_TILE_BUILD=build/vfu_tile_lp GRADE_TILE_DESIGN=designs/vfu_tile_lp.json GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_lp \
+  GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile GRADE_TOP_BUILD=build/vfu_wide GRADE_TOP_DESIGN=designs/vfu_wide.json \
+  GRADE_TOP_SIGNOFF=build/signoff/vfu_wide GRADE_VIEWS=$(VIEWS_DIR)/vfu_wide
+.PHONY: own-checks-wide views-flat-wide
+
+own-checks-wide:
+	@status=0; \
+	$(checks_make) own-checks-1200 $(wide_checks) CHECKS_DIR=$(CHECKS_DIR)/wide GRADE_CHECKS_NAME=own-checks-wide || status=1; \
+	$(checks_make) check-spares CHECKS_DIR=$(CHECKS_DIR)/wide SPARE_VARIANT=wide || status=1; \
+	$(checks_make) views-flat-wide CHECKS_DIR=$(CHECKS_DIR)/wide || status=1; \
+	exit $$status
+
+views-flat-wide:
+	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_wide VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_wide \
+	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_wide) \
 	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1

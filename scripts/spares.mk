@@ -22,13 +22,18 @@ check-spares:
 	echo "check-spares: all passed"
 
 # spares-LEVEL-STAGE, LEVEL tile or top and STAGE place or final
-# the respin for power (SPARE_VARIANT=lp) keeps the spare base's plan, with its own settings after the base's
+# the respin for power (SPARE_VARIANT=lp) keeps the spare base's plan, with its own settings after the base's; the
+# derivative (SPARE_VARIANT=wide) lays that plan out again with its settings after the respin's, on the respin's tile
 SPARE_VARIANT ?= spare
+spare_settings_lp := lp
+spare_settings_wide := lp wide
+spare_tile_variant_wide := lp
+spare_variant = $(if $(filter vfu_tile,$(spare_level)),$(or $(spare_tile_variant_$(SPARE_VARIANT)),$(SPARE_VARIANT)),$(SPARE_VARIANT))
 $(SPARE_CHECKS): spares-%:
-	python3 scripts/check_spares.py --level $(spare_level) --def build/$(spare_level)_$(SPARE_VARIANT)/$(spare_stage).def \
+	python3 scripts/check_spares.py --level $(spare_level) --def build/$(spare_level)_$(spare_variant)/$(spare_stage).def \
 	  --settings flow/$(spare_level)/settings.tcl --settings flow/$(spare_level)/settings_spare.tcl \
-	  $(if $(filter-out spare,$(SPARE_VARIANT)),--settings flow/$(spare_level)/settings_$(SPARE_VARIANT).tcl) $(spare_lefs) \
-	  --out $(CHECKS_DIR)/spares/$(spare_level)_$(spare_stage).txt
+	  $(foreach base,$(spare_settings_$(spare_variant)),$(addprefix --settings ,$(wildcard flow/$(spare_level)/settings_$(base).tcl))) \
+	  $(spare_lefs) --out $(CHECKS_DIR)/spares/$(spare_level)_$(spare_stage).txt
 
 # where the spares stand in each level's final layout, for the run record
 .PHONY: spare-pictures

@@ -233,3 +233,32 @@ vfu_tile_spare,setup_slack_ns,0.047462
 vfu_tile_spare,synth_cells,17635
 vfu_tile_spare,timed_endpoints,18830
 vfu_tile_spare,wire_length_um,123324
+vfu_wide,bench_credit_macs_per_cycle,56.008
+vfu_wide,bench_credit_owed_beats,502
+vfu_wide,bench_credit_starved_cycles,0
+vfu_wide,bench_cycles,7115
+vfu_wide,bench_even_owed_beats,0
+vfu_wide,bench_even_starved_cycles,0
+vfu_wide,bench_latency_over_taps,11
+vfu_wide,bench_macs_per_cycle,64
+vfu_wide,bench_pattern_macs_per_cycle,56.004
+vfu_wide,bench_pattern_owed_beats,263
+vfu_wide,bench_pattern_starved_cycles,0
+vfu_wide,bench_stall_macs_per_cycle,64
+vfu_wide,bench_stall_owed_beats,40
+vfu_wide,bench_stall_starved_cycles,0
+vfu_wide,bench_steady_from_ns,909.523
+vfu_wide,bench_steady_to_ns,6461.91
+vfu_wide,cell_area_um2,4410.39
+vfu_wide,core_area_um2,104114
+vfu_wide,die_area_um2,106956
+vfu_wide,excepted_endpoints,188
+vfu_wide,exceptions,22
+vfu_wide,hold_slack_ns,0.005445
+vfu_wide,max_delays_ns,0.943
+vfu_wide,period_ns,0.943
+vfu_wide,power_mw,98.7226
+vfu_wide,setup_slack_ns,0.098772
+vfu_wide,synth_cells,14486
+vfu_wide,timed_endpoints,23074
+vfu_wide,wire_length_um,487707

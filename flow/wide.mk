@@ -14,12 +14,14 @@ build-wide:
 	$(MAKE) LEVEL=vfu VARIANT=wide final
 	$(MAKE) wide-views
 
-# the channels of a placed stage of the derivative, routed globally, with the congestion map, for example
+# the channels of a placed stage of the derivative, routed globally, for example
 #   make wide-channels CHANNELS_STAGE=place
+# and of the routed layout by the route stage's own guides: make wide-channels CHANNELS_STAGE=route
 CHANNELS_STAGE ?= place
 wide-channels:
 	mkdir -p $(WIDE_BUILD)/logs
 	QT_QPA_PLATFORM=offscreen LEVEL=vfu VARIANT=wide BUILD=$(WIDE_BUILD) STAGE=$(CHANNELS_STAGE) \
+	  $(if $(filter route,$(CHANNELS_STAGE)),CHANNELS_GUIDE=$(WIDE_BUILD)/route.guide) \
 	  CHANNELS_OUT=$(WIDE_BUILD)/channels_$(CHANNELS_STAGE) TILE_BUILD=build/vfu_tile_lp \
 	  $(PNR) flow/vfu/channels_wide.tcl < /dev/null > $(WIDE_BUILD)/logs/channels_$(CHANNELS_STAGE).log 2>&1 \
 	  || { tail -n 20 $(WIDE_BUILD)/logs/channels_$(CHANNELS_STAGE).log; exit 1; }

@@ -26,9 +26,15 @@ if {$stage in {cts route eco final}} {
   set_propagated_clock [all_clocks]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
-write_guides $out/route.guide
+# the routed stage keeps the route stage's own guides, which this reads in place of routing again
+if {[info exists ::env(CHANNELS_GUIDE)]} {
+  set guide $::env(CHANNELS_GUIDE)
+} else {
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+  set guide $out/route.guide
+  write_guides $guide
+}
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -63,12 +69,12 @@ foreach layer [$tech getLayers] {
 }
 set channel [open $out/regions.txt w]
 puts $channel "row channels count from the south; row channel 1 lies above the south row"
-foreach line [region_guide_use $out/route.guide $regions $layers] {
+foreach line [region_guide_use $guide $regions $layers] {
   puts $channel $line
 }
 close $channel
 
-if {![llength [info commands gui::show]]} {
+if {![llength [info commands gui::show]] || [info exists ::env(CHANNELS_GUIDE)]} {
   exit
 }
 

@@ -314,3 +314,52 @@ faults, and the plan was corrected before the work started.
      - low
      - The respin's target is a positive margin at every synchronous port.
      - the respin's view check, which shows the resets unjudged
+
+Review of the derivative with a wider outline
+---------------------------------------------
+
+The plan of release 1.6 (a top of about 2:3 with two columns of four tiles on release 1.5's signed-off tile) was
+reviewed against the requirements and the plan by one reviewer, who worked cases through it and found four faults.
+The plan was corrected for each before the layout started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - No horizontal layer crosses a tile: the tile's abstract blocks M1 to M6, M7 is vertical with a VDD and VSS
+       strap every 5.4 um, and M8 and M9 are power. The west column's results (132 wires) could not cross the east
+       column on M7, and the stage 3 to 4 hop (251 wires) had no south end, since a south channel would exceed the
+       die-area goal.
+     - high
+     - East-west buses in row channels on M4 and M6 (about 290 tracks in 11.34 um), one bus a channel: the hop in
+       row channel 1, the results in row channel 2.
+     - the congestion map and global-route overflow at placement (wide-p1 to wide-p4, wide-f5: 5 tracks), the row
+       channels' use (``runs/wide.rst``) and the routed sign-off (wide-s3)
+   * - W2
+     - A 25 um east strip cannot hold the output SRAMs: an SRAM and its pin channel need 26.72 um; moved north they
+       stand at least 135 um from a mid-height collector (about 80 ps) against 120.5 and 130.4 ps of slack on the
+       adjacent paths in release 1.1, and a collector moved north lengthens tile 3's result route from about 250
+       to 378 um.
+     - medium
+     - West strip 17 um, east strip 28 um, output SRAMs stacked at mid-height beside the collector.
+     - the floorplan check (own checks of wide-s3) and sign-off setup on those paths (``runs/wide.rst``, path
+       classes)
+   * - W3
+     - The clock tree cannot be symmetric about the middle channel: every tile's clock pin is on its west edge; the
+       west column's are about 115 um from the middle channel and a branch to them would cross a row channel.
+     - low
+     - Two trunks from the north region, each balanced against the tile's 211.3 ps insertion.
+     - the clock arrival check and flat timing (own checks of wide-s3). The tree builder built its own tree rather
+       than the two trunks; ``runs/wide.rst`` gives its structure and the plan records the difference
+   * - W4
+     - The power goal's baseline was the whole macro: 98.35 mW is ``vfu_lp``'s power with eight tiles
+       (68.11 mW) and the SRAMs (21.0 mW); the top's own cells take about 9.25 mW.
+     - low
+     - Goal on the macro at most 99.5 mW, the top's share stated.
+     - the sign-off power goal (wide-s3) and the derivative's breakdown (wide-bd, ``runs/wide.rst``)

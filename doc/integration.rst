@@ -243,6 +243,82 @@ release                     ports                         hold to add at FF     
 ``vfu_eco2``)
 ==========================  ============================  ===================================  ========
 
+Views of release 1.6
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 (``vfu_wide``) is a derivative of release 1.5 for a slot that is shorter and wider: the same function
+(``PARAM`` reads ``0x1C``), the same tiles as signed off, and the top laid out again in a die of 279.558 x
+382.590 um (106,956 um2, width to height 0.731) in place of 169.452 x 633.960 um. It does not drop into release
+1.5's place: its LEF (``views/vfu_wide/vfu.lef``) has the new outline and pin map, and its timing views are
+``views/vfu_wide/``. ``make wide-views`` writes the netlist, GDS, SPEF, delivered constraints and the same views into
+``build/views/vfu_wide/vfu/``, with the views and parasitics from OpenROAD's extraction of the final DEF, as for
+release 1.5. The views keep release 1.5's derating convention, and the outputs on ``clk`` keep the derivative's
+output hold budget of 50 ps (its own variable, ``output_hold_wide``; plan, Derivative with a wider outline).
+
+Margins of the derivative's views in ps, by the view check with the 5% derate on the macro's delay arcs (wide-o1, on
+wide-s3's build; the SoC's registers at the views' insertion, 502.5 ps at SS and 313.6 ps at FF), beside release
+1.5's (views-6):
+
+==========  ==========================  ==========================  ==========================  ==========================
+interface   setup at SS (1.5 / 1.6)     hold at SS (1.5 / 1.6)      setup at FF (1.5 / 1.6)     hold at FF (1.5 / 1.6)
+==========  ==========================  ==========================  ==========================  ==========================
+op          +45.8 / +122.7              +102.5 / +98.5              +260.5 / +300.6             +34.9 / +35.6
+sample      +43.3 / +70.7               +94.1 / +100.5              +212.9 / +219.0             +32.6 / +46.0
+result      +53.7 / +87.2               +112.5 / +106.5             +236.0 / +249.5             +55.8 / +51.1
+ring        +5,299.4 / +5,586.1         +115.6 / +38.4              +5,613.2 / +5,769.1         +66.0 / +13.5
+scan        +331.8 / +388.3             +117.8 / +85.2              +506.8 / +578.9             +54.8 / +41.9
+==========  ==========================  ==========================  ==========================  ==========================
+
+The resets are shown and not judged (-8.9 ps at SS on ``rst_n``, -7.2 ps at FF on ``ring_rst_n``). On sign-off's
+parasitics (views-7) no port's view is optimistic by more than 0.2 ps against flat timing.
+
+Placement. The derivative's tiles stand in two columns of four rows in the south of the die, the three input-side
+SRAMs in a row in the north-east, and the two output SRAMs stacked on the east edge at the columns' mid-height
+(``runs/wide.rst`` gives every macro's place). Routing over the macro is as for the earlier releases (Routing over
+the macro below): the LEF obstructs M1 to M9 over the whole outline.
+
+Pin map of the derivative (``views/vfu_wide/vfu.lef``; pins are 0.024 um wide, 0.032 um on M6, and reach 0.5 um into
+the outline; bits in ascending order from south to north on the west and east edges and from west to east on the
+north edge):
+
+==========================================  =====  =====  ==================  =========  =============
+pins, in order                              edge   layer  pin centres (um)    pitch      notes
+==========================================  =====  =====  ==================  =========  =============
+``scan_en``, ``scan_in[0]`` .. ``[6]``      west   M4     y 223.31 to 226.67  0.48       beside tile 0
+``op_valid``, ``op_data``, ``op_ready``     west   M4     y 255.71 to 279.23  0.48       north region
+``smp_valid``, ``smp_tag``, ``smp_data``,   west   M4     y 281.68 to 345.52  0.48       north region
+``smp_ready``
+``scan_in[7]``                              west   M4     y 369.08                       ring chain
+``res_valid``, ``res_tag``, ``res_data``,   east   M6     y 92.05 to 159.63   0.512      mid-height
+``res_ready``
+``scan_out[0]`` .. ``[6]``                  east   M4     y 223.31 to 226.19  0.48       beside tile 7
+``scan_out[7]``                             east   M4     y 369.08                       ring chain
+``rst_n``, ``clk``                          north  M5     x 71.24 to 73.16    1.92       over tile 0
+``ring_clk``, ``ring_rst_n``, ``ring_in``,  north  M5     x 211.93 to 220.09  0.48       over the north
+``ring_out``                                                                             SRAMs
+==========================================  =====  =====  ==================  =========  =============
+
+Feed points. The grid is the same (M9 straps, 1.6 um wide, one of each rail every 5.4 um, north to south over the
+whole macro). With the SoC's bumps 50 um apart on a grid centred on the die, each rail is fed at 35 points, in 5
+columns and 7 rows (release 1.5: 39, in 3 columns and 13 rows): VDD at x = 39.26, 87.86, 141.86, 190.46 and
+239.06 um and VSS at x = 41.96, 90.56, 139.16, 187.76 and 241.76 um, both at y = 41.29 um and every 50 um up to
+341.29 um (``scripts/feed_points.py``, in ``signoff/vfu_wide.toml``).
+
+Power, supply current and static drop at the workload, by sign-off's power and IR checks at TT and 0.70 V:
+
+=====================  ==========================  ==========================
+figure                 release 1.5 (respin)        release 1.6 (derivative)
+=====================  ==========================  ==========================
+macro power            98.35 mW (lp-s4)            98.72 mW (wide-s3)
+supply current         140.5 mA a rail             141.0 mA a rail
+top's own cells        9.25 mW (lp-bd)             9.62 mW (wide-bd)
+tile power             8.51 mW (lp-s5)             the same tile
+static drop, top       0.76% VDD, 0.80% VSS        0.86% VDD, 0.72% VSS (wide-s3)
+                       (lp-s4)
+static drop, tile      0.244% VDD, 0.263% VSS      the same tile
+                       (lp-s5)
+=====================  ==========================  ==========================
+
 Timing view check
 ^^^^^^^^^^^^^^^^^
 

@@ -345,6 +345,115 @@ the result port and ``scan_out[6:0]``) keep a budget of 50 ps beyond the referen
 constraints keep a minimum output delay of 0, as in releases 1.1 to 1.4. The budget costs setup at the same ports,
 about 1.6 ps at SS for each ps of hold at FF, against view setup margins of 61 to 70 ps at SS on those ports (lp-b).
 
+Derivative with a wider outline
+-------------------------------
+
+Release 1.6 (``vfu_wide``) is the macro for an SoC slot that is shorter and wider than release 1.1's 169.5 x 634 um.
+Its function is release 1.5's (the same patched copy of the sources, ``PARAM`` 0x1C) and its tiles are release 1.5's
+``vfu_tile_lp`` as signed off: the top reads that tile's abstract, timing views and GDS, and only the top is laid out
+again (``VARIANT=wide``: ``flow/vfu/settings_wide.tcl`` after the respin's settings, and the derivative's own
+floorplan and global placement stages).
+
+Outline
+^^^^^^^
+
+No east-west wire crosses a tile: its abstract blocks M1 to M6 over the whole outline, M7 is vertical with a supply
+strap pair every 5.4 um, and M8 and M9 carry the supply. Two columns of four tiles therefore stand in the south of
+the core with the tile's orientation (inputs west, results east), and east-west connections run in the north region
+or in the row channels between the rows.
+
+============================  ==============================================================================
+item                          derivation
+============================  ==============================================================================
+west strip                    17 um: spine stages 0 to 3 beside tiles 0 to 3 (release 1.1's 20 um strip held
+                              eight stages beside eight tiles)
+middle channel                20 um: stages 4 to 7 beside the east column's input pins, and the west column's
+                              result pins (129 a tile) with the OR that joins them; the stages carry fewer
+                              coefficient slices than stages 0 to 3, and the OR and the results' way south
+                              to the row channel at mid-height take the rest
+east strip                    28 um: an output SRAM (16.72 um) and its pin channel of at least 10 um, which the
+                              columns' east edge leaves at 11.29 um
+core width                    17.01 + 105.084 + 20.034 + 105.084 + 28.026 = 275.238 um, each edge on the site
+                              grid
+rows                          four rows of 53.46 um and three row channels of 11.34 um (10 um planned, raised
+                              onto the 2.16 um grid of rows and M4 tracks, as in release 1.1): 247.86 um
+core height                   54,137 um2 of tiles, SRAMs and cells at 52% need 378.27 um (1,401 rows), which
+                              leaves a north region of 130.41 um
+die                           279.558 x 382.590 um with the 2.16 um margin, 106,956 um2 against the
+                              specification's 107,426 um2; width to height 0.731
+============================  ==============================================================================
+
+Floorplan
+^^^^^^^^^
+
+Tiles ``u_tile_0`` to ``u_tile_3`` stand in the west column from north to south and ``u_tile_4`` to ``u_tile_7`` in
+the east column from south to north, so the spine runs as a U: stages 0 to 3 down the west strip and stages 4 to 7 up
+the middle channel. The hop from stage 3 to stage 4 (op, the coefficient slices of tiles 4 to 7, the load beat and
+the reset, about 251 wires) crosses the west column through row channel 1, the channel above the south row. The west
+column's results are ORed in the middle channel and cross the east column to the collector through row channel 2,
+at the columns' mid-height (129 wires). No bus shares a row channel with another. Each row channel offers about 236
+M4 and 177 M6 tracks in its 11.34 um, three quarters of them after the global router's adjustment of 0.25.
+
+The three north SRAMs stand in a row at the east end of the north region, unrotated with their pins facing west
+towards the logic that they serve, midway between the columns and the north edge, with pin channels of 16 um. The op
+and sample ports are on the west edge in the north region, beside issue and the op buffer; the ring pins are on the
+north edge over the SRAMs, and ``clk`` and ``rst_n`` on the north edge over the west column. The output SRAMs stack
+in the east strip at the columns' mid-height, pins facing the east column, the southern one mirrored, with the
+result port on M6 on the east edge between them, as in release 1.1.
+
+Three changes came from global placement and its global route (``make wide-channels``, ``runs/wide.rst``). With the
+output SRAMs one row channel apart and the top's placement density of 0.6, the placer packed the collector and the
+output side into the east end of row channel 2, and the global router left 2,397 tracks of overflow, all within 30 um
+of the point where that channel meets the east strip (wide-p1). The output SRAMs now stand 30 um apart
+(``east_sram_gap``), the bus channels are held at a density of 0.2 during global placement (``bus_channels``), and the
+top's cells, which take about 3,300 um2 of the 43,400 um2 free, are placed at a density of 0.35: the overflow fell to
+1 track (wide-p4), and to 5 on the layout that was signed off (wide-f5).
+
+Clock
+^^^^^
+
+The clock follows release 1.5's plan: the SRAM clock pins are taken off the net, one tree is built from the north
+clock pin with the tiles' clock pins balanced against the insertion delay of the tile's slow view, and each SRAM
+hangs on the register tree behind a chain of repeaters. Every tile clock pin is on the tile's west edge, so the west
+column's pins face the west strip and the east column's the middle channel. The plan asked for two trunks from the
+north region, one down each of those. The tree builder was left to build its own tree, and built one trunk: from the
+root buffer by the clock pin it descends over the west column through the row channels (buffers at y = 257, 195, 130
+and 66 um, x = 73 to 100 um), and in each row channel it branches west into the west strip and east into the middle
+channel (wide-f5, ``runs/wide.rst``). Its clock arrival and flat timing are judged by the own checks; explicit
+trunks were not built.
+
+Spare cells
+^^^^^^^^^^^
+
+Release 1.4's plan is laid out again on the new outline: the same 18-cell clusters, a grid over the core with a
+cluster in each cell that holds registers at the first placement, the control clusters beside the same registers,
+each grid cluster at the centre of its cell's registers and placed again after the last timing-driven placement, and
+the 35 um bound. The grid counts scan flip-flops only, and the core reset's synchroniser (two plain flip-flops by the
+``rst_n`` pin) stood alone in a cell of the north region, 64 and 69 um from the nearest cluster (wide-f1), so it gets
+a control cluster of its own. On cells of 33 x 50 um the last timing-driven placement left 12 registers in cells that
+had held none, up to 40.6 um from a cluster (wide-f4); on cells of 30 x 50 um (half-diagonal 29.2 um) none was beyond
+the bound (wide-g2, wide-f5: at most 28.01 um). The derivative has 45 grid clusters and 9 control clusters, 54 in
+all, 972 cells.
+
+Power
+^^^^^
+
+The grid is the top's (M1 and M2 rails, M5 to M7 in the top's own areas, M8 and M9 over the whole macro). The SoC's
+bumps stand 50 um apart on a grid centred on the die, which on the new outline gives 5 columns and 7 rows, 35 feed
+points a rail against release 1.5's 39 (``scripts/feed_points.py``). The macro's power goal at the workload is
+99.5 mW: release 1.5's macro takes 98.35 mW, of which the eight tiles take 68.11 mW, the five SRAMs 21.0 mW and the
+top's own cells about 9.25 mW, and the same tiles and SRAMs in a new outline leave about 1.2 mW for longer wires.
+
+Output hold budget
+^^^^^^^^^^^^^^^^^^
+
+The derivative takes release 1.5's rule for its own outputs on ``clk``, with its own variable (``output_hold_wide``
+in the Makefile, ``VFU_OUTPUT_HOLD_PS`` in its sign-off configuration), so that a later change of the derivative's
+budget leaves the respin's alone. On the derivative's tree at FF (wide-o1) the views' insertion I is 313.6 ps and the
+mean register arrival M is 290.0 ps, so an SoC that times the macro by its views asks up to 1.05 (I - M) + 0.10 M =
+53.8 ps more hold than sign-off. A budget of 50 ps with the 10 ps that hold repair keeps beyond every requirement
+covers it, so the derivative keeps 50 ps.
+
 RTL freeze
 ----------
 

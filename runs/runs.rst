@@ -113,4 +113,23 @@ lp-o2       both    own        +34.6    0.0       +8.2     --         --     -- 
 views-6     top     views      --       --        --       --         --     --      552f879, lp-s4's build, every synchronous port within 1 ps, ``power-respin.rst``
 lp-bd       both    power      --       --        --       --         --     --      552f879, breakdown of lp-s5/s4, 8.514 and 98.349 mW, ``power-respin.rst``
 rel-14      all     sign-off   +34.6    0.0       +5.8     0          0      --      552f879, SIGNOFF PASS on all ten under --release, tag v1.5, ``release-1.rst``
+wide-p1     top     place      +65.5    --        --       2397       --     --      before 46326de, first cut, ``wide.rst``
+wide-p2     top     place      +65.5    --        --       2365       --     --      before 46326de, SRAM gap 24 um, bus channels at 0.2, ``wide.rst``
+wide-p3     top     gplace     --       --        --       --         --     --      before 46326de, bus channels clear: stopped, no room for a spare cluster
+wide-p4     top     place      +68.7    --        --       1          --     --      before 46326de, placement density 0.35, ``wide.rst``
+wide-f1     top     GDS        +60.6    0.0       +9.3     --         0      --      before 46326de, spare check fails (69.28 um), ``wide.rst``
+wide-s1     top     sign-off   +63.6    0.0       +9.0     --         0      4457.4  before 46326de, wide-f1, SIGNOFF FAIL: levels, record, ``wide.rst``
+wide-f2     top     GDS        --       --        --       --         --     --      before 46326de, reset control cluster, spare check fails (65.42 um)
+wide-f3     top     GDS        +81.3    0.0       +7.6     --         0      --      before 46326de, core reset cluster, spare check passes, tile not as signed off
+wide-s2     top     sign-off   --       --        --       --         --     --      before 46326de, wide-f3, stopped: the tile was not the signed-off one
+lp-s6       tile    sign-off   +34.6    0.0       +8.2     0          0      3468.3  before 46326de, the tile rebuilt to 995fab3ba300937f, SIGNOFF PASS
+wide-f4     top     GDS        +58.9    0.0       +8.6     --         0      --      before 46326de, release 1.5's tile, spare check fails (40.58 um)
+wide-g1     top     GDS        +78.7    0.0       +6.8     --         0      --      before 46326de, spare grid 33 x 45 um, spare check passes
+wide-g2     top     GDS        +92.5    0.0       +5.8     --         0      --      before 46326de, spare grid 30 x 50 um, spare check passes
+wide-g3     top     place      +86.1    --        --       --         --     --      before 46326de, spare grid 33 x 40 um, spare check fails (44.23 um)
+wide-f5     top     GDS        +92.5    0.0       +5.8     5          0      --      46326de, as wide-g2, ``wide.rst``
+wide-s3     top     sign-off   +98.8    0.0       +5.4     --         0      4410.4  cbe887d, wide-f5, SIGNOFF PASS, with --record, 98.72 mW, ``wide.rst``
+wide-o1     both    own        +34.6    0.0       +5.4     --         --     --      cbe887d, wide-s3 and lp-s6, every own check and spare check passes
+views-7     top     views      --       --        --       --         --     --      cbe887d, wide-s3's build, every synchronous port within 1 ps, ``wide.rst``
+wide-bd     top     power      --       --        --       --         --     --      cbe887d, breakdown of wide-s3, 98.723 mW, ``wide.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -1,3 +1,79 @@
+Release 1.6
+===========
+
+Release 1.6 of the Wattlebird-VFU hard macro is commit e56f120, tagged ``v1.6``. It is a derivative of release 1.5
+with a wider outline (``vfu_wide``) for an SoC whose slot is shorter and wider than release 1.1's: the same function
+(``PARAM`` reads ``0x1C``), release 1.5's tile as signed off, and the top laid out again in a rectangle of 0.731
+width to height. One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder (run
+rel-15, 207 minutes) built all eleven configurations of releases 1.1 to 1.6, ran the sign-off command with its
+release bars on each and then the own checks of every release. Every configuration gave SIGNOFF PASS, and every own
+check passed.
+
+The derivative
+--------------
+
+* Sources: the respin's patched copy (``rtl/`` with ``eco/eco1``, ``eco/eco2`` and ``eco/lp``); no RTL change. The
+  design description equals the respin's (``make build-wide`` compares them), so the locked benches with release
+  1.4's bench patches run on it unchanged (sign-off's bench, gate-level and equivalence checks of ``vfu_wide``).
+* Tiles: ``vfu_tile_lp`` as signed off; its final DEF stays ``995fab3ba300937f...``, and the top reads its abstract,
+  views and GDS.
+* Outline: die 279.558 x 382.590 um, 106,956 um2 against the specification's 107,426 um2, width to height 0.731, 52.0%
+  starting utilization; two columns of four tiles (tiles 0 to 3 west, north to south; 4 to 7 east, south to north),
+  a west strip of 17 um, a middle channel of 20 um, an east strip of 28 um and row channels of 11.34 um. The spine's
+  hop and the west column's results cross the columns in row channels of their own (plan, Derivative with a wider
+  outline; ``runs/wide.rst``).
+* Timing: top setup +98.8 ps at SS and hold +5.4 ps at FF, output hold at FF +42.2 ps (``ring_out[7]``), with the
+  derivative's 50 ps output hold budget on the outputs on ``clk``; flat timing of the top with its tiles passes in both modes. Static drop 0.86% (VDD) and 0.72%
+  (VSS) at 35 feed points a rail.
+* Power at the workload: 98.723 mW for the macro against the goal of at most 99.5 mW (release 1.5: 98.349 mW); the
+  top's own cells take 9.62 mW against 9.25 mW, most of the difference in the clock network (``runs/wide.rst``).
+* Spare cells to release 1.4's plan on the new outline: 54 clusters (45 on a grid of 30 x 50 um, 9 beside control
+  registers), 972 cells, every register within 28.01 um of a cluster.
+* Views: the derivative's own LEF and timing views in ``views/vfu_wide/``; every synchronous port keeps a positive
+  margin through the views with the 5% derate at SS and FF (least: ring input hold +13.5 ps at FF), and every port's
+  view is within 1 ps of flat timing on sign-off's parasitics (views-7; margins by interface and the pin map in
+  ``doc/integration.rst``).
+
+Releases 1.1 to 1.5 are unchanged: rel-15 rebuilt the final DEFs of ``vfu_tile``, ``vfu``, ``vfu_eco1``,
+``vfu_tile_1200``, ``vfu_1200``, ``vfu_tile_spare``, ``vfu_spare``, ``vfu_eco2``, ``vfu_tile_lp`` and ``vfu_lp`` with
+the same SHA-256 as rel-14 (``9b5e4e134b9dc395...``, ``f6eabdea8ed1476e...``, ``1845042212caf263...``,
+``e7d0e202a34c1601...``, ``5796e7b1c551d230...``, ``aa1425028e8f79b4...``, ``b76a2a24dc1dd2bb...``,
+``e14ba4143cae6927...``, ``995fab3ba300937f...``, ``2e19d4d886c98d27...``), and the derivative's as wide-f5
+(``aef0254e702732ab...``). The shared flow gained a variant's own stage scripts and a tile variant for a top, with
+the old behaviour as default.
+
+Verdicts
+--------
+
+The verdict lines of rel-15 (``runs/release-1.rst``)::
+
+    SIGNOFF PASS vfu_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_1200: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_1200: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_tile_spare: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_spare: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco2: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_lp: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_lp: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_wide: 30 passed; not applicable: lock, frozen, antenna, faults
+
+The lock check is not applicable in a clone that has no copy of the locked files beside it; wide-s3 compared the
+locked files and passed it.
+
+Known limitations
+-----------------
+
+* The clock tree is the tree builder's: one trunk over the west column with branches into the west strip and the
+  middle channel, not the plan's two trunks; the clock arrival check and flat timing pass on it.
+* Hold at FF is +5.4 ps at sign-off, on a scan path between two spine stages in the middle channel.
+* The derivative's floorplan and global placement scripts (``flow/vfu/floorplan_wide.tcl``,
+  ``flow/vfu/gplace_wide.tcl``) repeat much of the top's own (the duplicates check lists 60 and 20 lines); they were
+  left so that the released configurations' stage scripts did not change.
+* The limitations of release 1.5 apply: the DRC deck samples windows (219 of 1,092 at the derivative's top), the SRAM
+  is a black box in LVS with a typical-only view, and the kit has no antenna rules.
+
 Release 1.5
 ===========
 

@@ -23,6 +23,7 @@ rel-11      677c07f      ``--release``         --          stopped: out of memor
 rel-12      5375711      ``--release``         176 min     all eight PASS, every own check of four releases passes
 rel-13      fe2ed7b      ``--release``         --          stopped after the builds: all ten final DEFs as recorded
 rel-14      552f879      ``--release``         197 min     all ten PASS, every own check of five releases passes
+rel-15      e56f120      ``--release``         207 min     all eleven PASS, every own check of six releases passes
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -253,3 +254,31 @@ What was not run
 The sign-off command's DRC deck samples windows (36 or a fifth of them, whichever is more), so DRC is clean on those
 windows only. LVS takes each SRAM as a black box by its LEF, and paths through the SRAMs rest on its typical-only
 timing view under a 10% derate. The kit has no antenna rules, so antennas are not judged.
+
+rel-15 is the run of release 1.6: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of e56f120 with an empty
+build folder and an empty ``HOME``, started at 23:05 and ended at 02:32, 207 minutes (3:27:09 by ``/usr/bin/time``).
+From 46326de the respin's chain builds the derivative after the respin and signs it off after ``vfu_lp``. The
+builds took about 10 minutes, and all eleven final DEFs have the same SHA-256 as those recorded: the ten of rel-14
+(``9b5e4e134b9dc395...``, ``f6eabdea8ed1476e...``, ``1845042212caf263...``, ``e7d0e202a34c1601...``,
+``5796e7b1c551d230...``, ``aa1425028e8f79b4...``, ``b76a2a24dc1dd2bb...``, ``e14ba4143cae6927...``,
+``995fab3ba300937f...``, ``2e19d4d886c98d27...``) and the derivative's as wide-f5 and wide-s3
+(``aef0254e702732ab...``). The four tile runs went side by side (11 to 12 minutes each), and the seven tops' runs took
+turns, 22 to 28 minutes each, in the order ``vfu_spare``, ``vfu_lp``, ``vfu_1200``, ``vfu``, ``vfu_eco2``,
+``vfu_wide``, ``vfu_eco1``; a CI run of 5cd52bb beside the first top passed in 507 s. The record check held each
+configuration's figures to ``runs/signoff.csv``; the derivative's equal wide-s3's (98.723 mW, setup +98.8 ps, hold
++5.4 ps). The lock check was not applicable, since the clone has no copy of the locked files beside it. The own
+checks of every release passed every item, the spare checks and views-flat of the respin and the derivative
+included. The machine's used memory, sampled each minute, peaked at 33.7 GB of 47 GB (01:56, a top's run with own
+checks beside it); the largest single process held 20.2 GB. Its verdict lines::
+
+    SIGNOFF PASS vfu_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco1: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_1200: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_1200: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_tile_spare: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_spare: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_eco2: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS vfu_tile_lp: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_lp: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_wide: 30 passed; not applicable: lock, frozen, antenna, faults

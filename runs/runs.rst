@@ -132,4 +132,5 @@ wide-s3     top     sign-off   +98.8    0.0       +5.4     --         0      441
 wide-o1     both    own        +34.6    0.0       +5.4     --         --     --      cbe887d, wide-s3 and lp-s6, every own check and spare check passes
 views-7     top     views      --       --        --       --         --     --      cbe887d, wide-s3's build, every synchronous port within 1 ps, ``wide.rst``
 wide-bd     top     power      --       --        --       --         --     --      cbe887d, breakdown of wide-s3, 98.723 mW, ``wide.rst``
+rel-15      all     sign-off   +34.6    0.0       +5.4     0          0      --      e56f120, SIGNOFF PASS on all eleven under --release, tag v1.6, ``release-1.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -6,35 +6,37 @@ file, eight 16x16 multipliers and two banks of 40-bit accumulators, sit in one c
 sample ports, five 256x128 SRAMs, the spine that feeds the column and the result collector: 64 multiply-accumulates
 per cycle, bit-exact against the Python model in `model/`.
 
-<img src="runs/vfu_lp_final.png" alt="routed top: tile column, north SRAM row, output SRAMs on the east edge" width="100">
+<img src="runs/vfu_lp_final.png" alt="routed top of release 1.5: tile column, north SRAM row, output SRAMs east" width="80">
+<img src="runs/vfu_wide_final.png" alt="routed top of release 1.6: two tile columns, SRAMs north-east and east" width="140">
 
-Releases 1.1 to 1.5 are signed off. Release 1.5 (tag `v1.5`) is a respin of both levels for power (`vfu_tile_lp`,
-`vfu_lp`) with release 1.4's function; one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 552f879
-(run rel-14) gave SIGNOFF PASS on all ten configurations of releases 1.1 to 1.5, with every own check passing.
+Releases 1.1 to 1.6 are signed off. Release 1.5 is a respin of both levels for power (`vfu_tile_lp`, `vfu_lp`);
+release 1.6 (tag `v1.6`) is a derivative of it with a wider outline (`vfu_wide`, right): the same function and
+tiles, the top laid out again in two tile columns. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+e56f120 (run rel-15) gave SIGNOFF PASS on all eleven configurations, with every own check passing.
 `doc/release.rst` gives every release, its figures and its limitations; `runs/runs.rst` lists every run.
 
 ## Targets against the latest signed-off figures
 
-Release 1.5 at 943 ps, from its sign-off runs in rel-14 (the same layouts as lp-s5 and lp-s4), with release 1.4's
-power beside it.
+Releases 1.5 and 1.6 at 943 ps, from their sign-off runs in rel-15 (the same layouts as lp-s5, lp-s4 and wide-s3).
 
-| target | specification | release 1.5 (`vfu_tile_lp`, `vfu_lp`) |
-|---|---|---|
-| core clock, tile | 943 ps at SS, 5% OCV | setup +34.6 ps, hold +8.2 ps at FF (rel-14) |
-| core clock, top | 943 ps at SS, 5% OCV | setup +76.2 ps, hold +10.2 ps at FF (rel-14) |
-| throughput, latency | 64 MACs a cycle; top T+14, tile T+8 | 64, T+11, T+7 (rel-14) |
-| outlines | die at most 107,426 / 5,618 um2 | 107,425.8 / 5,617.8 um2; LEFs equal 1.1's (rel-14) |
-| static IR drop | top 2.4%, tile 0.6% | 0.80%, 0.263% (rel-14) |
-| DRC, LVS | clean | clean (rel-14) |
-| SLVT share | at most 28% | tile 2.2%, top 2.5% (rel-14, own checks) |
-| power, workload | goal: tile 8.60, macro 109.9 mW | 8.51, 98.35 mW; 1.4: 9.37, 115.7 mW (rel-14, spare-s1, spare-s3) |
-| views through a derating SoC | every synchronous port positive | least +32.6 ps at FF, within 1 ps of flat timing (views-6) |
-| spare cells | 35 um from a cluster at the top | 630 at the top, max 29.75 um; 396 a tile (lp-o2) |
+| target | specification | release 1.5 (`vfu_tile_lp`, `vfu_lp`) | release 1.6 (`vfu_wide`) |
+|---|---|---|---|
+| core clock, tile | 943 ps at SS, 5% OCV | setup +34.6 ps, hold +8.2 ps at FF | the same tile |
+| core clock, top | 943 ps at SS, 5% OCV | setup +76.2 ps, hold +10.2 ps at FF | setup +98.8 ps, hold +5.4 ps |
+| throughput, latency | 64 MACs a cycle; top T+14, tile T+8 | 64, T+11, T+7 | 64, T+11 |
+| outline | die at most 107,426 um2 | 169.5 x 634.0 um, LEF equal 1.1's | 279.6 x 382.6 um (0.731), 106,956 um2 |
+| static IR drop | top 2.4%, tile 0.6% | 0.80%, 0.263% | 0.86%, the same tile |
+| DRC, LVS | clean | clean | clean |
+| SLVT share | at most 28% | tile 2.2%, top 2.5% | top 4.5% (wide-o1) |
+| power, workload | goal: tile 8.60, macro 109.9 / 99.5 mW | 8.51, 98.35 mW (1.4: 9.37, 115.7) | 98.72 mW |
+| views through a derating SoC | every synchronous port positive | least +32.6 ps, within 1 ps of flat (views-6) | least +13.5 ps, within 1 ps (views-7) |
+| spare cells | 35 um from a cluster at the top | 630, max 29.75 um (lp-o2) | 972, max 28.01 um (wide-o1) |
 
 ## Closed and open
 
-- Closed: releases 1.1 (c147dea), 1.2 (e0a9de1), 1.3 (ab8f8bb), 1.4 (5375711) and 1.5 (552f879), each signed off
-  under `--release`; hand-off views in `views/`; the own checks of each release.
+- Closed: releases 1.1 (c147dea), 1.2 (e0a9de1), 1.3 (ab8f8bb), 1.4 (5375711), 1.5 (552f879) and 1.6 (e56f120),
+  each signed off under `--release`; hand-off views in `views/`; the own checks of each release.
+- Open: the derivative's clock tree is the tree builder's single trunk, not the plan's two trunks (`runs/wide.rst`).
 - Open: the views of 1.1 to 1.4 leave out the SoC's derate on the macro's delay arcs; the hold an SoC must add at
   their result outputs (0.6 to 6.4 ps) is in `doc/integration.rst` and in `signoff/pending`.
 - Open: the DRC deck samples windows; the SRAM is a black box in LVS with a typical-only view; the kit has no antenna
@@ -50,16 +52,15 @@ Python 3.11 with pytest, which `.ci/run` installs.
     make ci                            # what CI runs, about 11 minutes
     make LEVEL=vfu final               # the 1.1 top to GDS, the tile first
     make LEVEL=vfu VARIANT=spare final # the 1.4 spare base; VARIANT=lp for the respin
-    make build-lp                      # the respin, both levels and their views
-    make own-checks-lp                 # the respin's own checks, spare check and views-flat
-    make lp-breakdown BREAKDOWN_NAME=lp  # power by group from the respin's sign-off runs
-    make signoff                       # all ten configurations in four chains, sign-off and own checks
+    make build-lp build-wide           # the respin, then the derivative, and their views
+    make own-checks-lp own-checks-wide # their own checks, spare checks and views-flat
+    make signoff                       # all eleven configurations in four chains, sign-off and own checks
     make signoff SIGNOFF_FLAGS=--release
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. The test command that CI runs
 is `make ci`: the model tests, the sign-off command's function checks of every source set (1.1, both ECOs and the
 respin), the tile and top through placement with their layout checks, the tile's equivalence proof and early
-sign-off check, and the grade's tile through global placement (613 s for c494160 with an empty `HOME`). Routed
+sign-off check, and the grade's tile through global placement (507 s for 5cd52bb with an empty `HOME`, beside a release run). Routed
 layouts, whole sign-off runs and own checks run in `make signoff`. `doc/integration.rst` describes the views and how
 the macro is placed, powered, clocked, tested and timed.
 
@@ -75,6 +76,6 @@ the macro is placed, powered, clocked, tested and timed.
 | `tools/` | everything that names a tool; see `tools/README.rst` |
 | `scripts/` | the project's own checks of layout, scan, four-state behaviour, flat timing, views and figures |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `views/` | the committed abstracts (LEF and Liberty) of both levels, generated by `make views commit-views`, and the timing views of each later configuration in a folder of its own (`views/vfu_eco1`, `views/vfu_1200`, `views/vfu_spare`, `views/vfu_eco2` and the tiles') |
+| `views/` | the committed abstracts (LEF and Liberty) of both levels, generated by `make views commit-views`, and the views of each later configuration in a folder of its own (`views/vfu_eco1`, `views/vfu_1200`, `views/vfu_spare`, `views/vfu_eco2`, `views/vfu_lp`, `views/vfu_wide` and the tiles') |
 | `doc/` | plan, interface, design review, integration notes, release notes |
 | `runs/` | run table and run records |

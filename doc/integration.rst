@@ -481,8 +481,8 @@ allows and that the top testbench checks in its reset runs. The ring keeps runni
 counters read 0 at the next snapshot.
 
 A ring reset alone sets ``ring_out`` to 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls, loses a frame
-in progress and clears ``CTRL``, so a pause ends. The node takes frames again from the second ``ring_clk`` cycle
-after ``ring_rst_n`` rises. The core keeps running.
+in progress and clears ``CTRL``, so a pause ends. The first byte that the node takes after ``ring_rst_n`` rises is
+the one at the third ``ring_clk`` edge. The core keeps running.
 
 In the timing views both resets carry setup and hold arcs to their clock (see Views). In the check above the hold arcs
 leave -12.5 ps at SS and -12.5 ps at FF with no delay outside the macro (rel-5). Since both inputs are asynchronous,

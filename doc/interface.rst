@@ -63,8 +63,9 @@ bits       field         meaning
 MOVE uses ``entry`` in bits 28:25. LOADC uses ``count`` (words minus one, 1 .. 256) in bits 44:37 and the first word
 address in bits 36:29. SWAP has no fields. Bits that an op does not use are ignored.
 
-An op is illegal, and is dropped and counted, when its opcode is 101 to 111, or when ``base``, ``entry`` or (with
-``lcount`` above 0) ``lentry`` is E or more, ``lcount`` is E or more, or ``wb`` lies from E to 14.
+An op is illegal, and is dropped and counted, when its opcode is 101 to 111, when a MOVE's ``entry`` is E or more,
+or when a FIR has ``base`` or ``lcount`` of E or more, ``lentry`` of E or more with ``lcount`` above 0, or ``wb`` from E
+to 14 (with or without ``drain``).
 
 FIR
 ---
@@ -191,7 +192,8 @@ Op port under pause). Counts are in cycles from the issue of the earlier op.
 ====================  =======================================================================================
 hold                  the op waits while
 ====================  =======================================================================================
-result credit         it returns results and fewer than 8 of the 512 buffer entries are free
+result credit         it returns results and fewer than 8 of the 512 buffer entries are free; an entry counts as
+                      free from the second cycle after the one in which its beat is taken
 result slot           it returns results and its first beat would reach the collector less than 8 cycles after
                       the previous result op's first beat
 write-back            it reads (a pair or MOVE) or loads entry ``wb`` of an earlier FIR with ``drain``, and fewer
@@ -201,15 +203,20 @@ load in flight        it reads (a pair or MOVE) or writes back to the target ent
 load slot             it has loads and the spine is still carrying an earlier op's loads (``8 * lcount`` cycles)
 tile busy             it is a FIR or MOVE and fewer than ``T`` cycles have passed since the previous FIR
 coefficients          it is a LOADC and fewer than ``T`` cycles have passed since the previous FIR, or it
-                      follows a LOADC that has not written its last word
+                      follows a LOADC that has not written its last word (2 or more cycles after the port
+                      accepts that word)
 swap                  it is a SWAP and fewer than ``8 + 8 * lcount`` cycles have passed since the last op that
                       loads from the positions it frees
-sample                a vector that its loads name has not been accepted at the sample port
+sample                a vector that its loads name is not yet in the sample store (3 or more cycles after the
+                      port accepts it)
 pause                 the core sees the ring register ``CTRL.pause`` at 1 (cycles ``P`` to ``R - 1`` below)
 ====================  =======================================================================================
 
 The counts are the latest cycles at which a load or write-back lands in tile 7 against the earliest read of a new
 op there, so an op never sees an old value, whichever of its pairs reads the entry.
+
+Issue drops an illegal op when it leaves the op buffer. It waits only for pause, for an unfinished LOADC and, when it
+is a FIR with ``base`` below E, for the write-back and load-in-flight holds of the entries its pairs name.
 
 Op port under pause
 -------------------
@@ -293,7 +300,9 @@ it does with the beat depends on the tag.
 15           filler         dropped with no effect, counted nowhere
 ===========  =============  ===================================================================================
 
-The port stops (``smp_ready`` low) while the beat at its head waits. It can also stop for a cycle while its
+A beat reaches the head in the cycle after it is accepted, or after the beat ahead of it leaves. The port takes at
+most one more beat behind a head that waits, and then stops (``smp_ready`` low) until the head moves. It can also
+stop for a cycle while its
 four-entry write buffer is full, which does not happen when vectors arrive in tile order at one beat per cycle
 against a feeder reading one per cycle. Because the port is in order, the producer must keep this order to avoid a
 deadlock: the coefficient words of a LOADC follow every sample vector that ops issued before the LOADC need, and
@@ -345,7 +354,8 @@ E-1 into entries 0 to E-1 (ops with ``T = 1`` and no ``drain``). Then:
   output needs into the entry that pair has freed, so that the ``E - 1`` vectors left in the register file start the
   next output. The outputs cost ``V - E + 1`` vectors per tile on average (22 at ``T = 256`` with E = 12): a FIRU
   output loads one more, because it also brings in the first vector of the FIRD output after it, and a FIRD output one
-  fewer.
+  fewer. Each chained output is split into ops, and its loads placed, as the reference schedule gives them; an op
+  leaves to a later op every load that the op after it would otherwise wait for.
 
 ``model/vfu_schedule.py`` generates this stream for every ``T`` from 1 to 256 and checks it against the model.
 
@@ -363,8 +373,8 @@ file undefined and keeps the coefficient store. The ring keeps running, and its 
 
 ``ring_rst_n`` resets the ring domain alone: from the third ``ring_clk`` edge after it falls ``ring_out`` is 0, a
 frame in progress is lost and ``CTRL`` returns to 0 (so a pause ends). The node still takes the bytes at the first two
-edges, so a write cut by the reset can take effect until then (see Op port under pause). The node takes frames again
-from the second ``ring_clk`` cycle after ``ring_rst_n`` rises. The core keeps running.
+edges, so a write cut by the reset can take effect until then (see Op port under pause). The first byte that the
+node takes after ``ring_rst_n`` rises is the one at the third ``ring_clk`` edge. The core keeps running.
 
 Ring
 ----
@@ -395,9 +405,12 @@ address     name      access  reset   content
                                       revision the op port closes. Bit 1 ``snap``:
                                       writing 1 requests a snapshot of the core counters; it reads 1 until
                                       the snapshot has been copied. Other bits read 0.
-``0x03``    STATUS    R       --      bit 0 ``paused``: the core has seen ``pause``. Bit 1 ``active``:
-                                      the core is out of reset. Other bits read 0.
-``0x04``    OPS_LO    R       0       snapshot of ops accepted since core reset (illegal ones too), bits 7:0
+``0x03``    STATUS    R       --      bit 0 ``paused``: the core has seen ``pause``. Bit 1 ``active``: 1
+                                      from the rise of the ready outputs after a core reset until the
+                                      internal reset is asserted again, seen a synchroniser's delay later.
+                                      Other bits read 0.
+``0x04``    OPS_LO    R       0       snapshot of ops accepted since core reset (illegal ones too), bits 7:0.
+                                      OPS and BEATS count modulo 2^16.
 ``0x05``    OPS_HI    R       0       bits 15:8
 ``0x06``    BEATS_LO  R       0       snapshot of result beats taken since core reset, bits 7:0
 ``0x07``    BEATS_HI  R       0       bits 15:8
@@ -409,7 +422,8 @@ others      --        R       0       writes ignored
 ``PARAM`` reads ``0x1C`` in the metal revision of release 1.4 (metal revision 1, E = 12). Releases 1.1 to 1.3 and
 the base of release 1.4 read ``0x0C``, with metal revision 0.
 
-Writing ``snap`` as 1 while a snapshot is pending has no further effect. ``ERRORS`` counts an illegal op
+Writing ``snap`` as 1 while a snapshot is pending has no further effect. Writing 0 does not cancel a pending
+snapshot. ``ERRORS`` counts an illegal op
 when issue drops it and an illegal tag when it reaches the head of the sample port, a few cycles after acceptance. A
 tag behind a stopped head is counted only once it reaches the head. STATUS bits follow the core with a synchroniser's
 delay (a few ``ring_clk`` cycles).

@@ -412,7 +412,7 @@ at SS, result hold +12.7 ps at FF). The other margins of ``doc/integration.rst``
 release; the margins against sign-off's own parasitics, measured since (views-3), are 1.1's within 0.1 ps, result hold
 at FF falling short by 1.8 ps. The bench's filler scenarios start after a core reset, not from power-on, and the bench
 does not check the cycle at which a LOADC writes a word behind fillers or how many beats the port takes behind a
-stopped head, which the specification leaves free.
+stopped head.
 
 Release 1.1
 ===========

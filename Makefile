@@ -8,8 +8,10 @@ VARIANT := $(GRADE)
 endif
 NAME := $(LEVEL)$(if $(VARIANT),_$(VARIANT))
 BUILD := build/$(NAME)
-# a derivative of the top reuses a signed-off tile: the one with a wider outline (VARIANT=wide) takes the respin's
+# a derivative of the top reuses a signed-off tile: the one with a wider outline (VARIANT=wide) and its release with
+# mended ports (VARIANT=fix) take the respin's
 tile_variant_wide := lp
+tile_variant_fix := lp
 TILE_VARIANT := $(if $(VARIANT),$(or $(tile_variant_$(VARIANT)),$(VARIANT)))
 TILE_BUILD := build/vfu_tile$(if $(TILE_VARIANT),_$(TILE_VARIANT))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,6 +28,7 @@ endif
 # respin's tile when its top makes it, keep the constraints' default of 0
 output_hold_lp := 50
 output_hold_wide := 50
+output_hold_fix := 50
 ifneq ($(and $(filter vfu,$(LEVEL)),$(output_hold_$(VARIANT))),)
 VFU_OUTPUT_HOLD_PS := $(output_hold_$(VARIANT))
 export VFU_OUTPUT_HOLD_PS
@@ -59,12 +62,15 @@ stage_common = tools/tools.mk $(addprefix flow/common/,setup.tcl report.tcl scan
 # settings that a variant's own settings file sources first
 variant_bases_lp := spare
 variant_bases_wide := spare lp
+variant_bases_fix := spare lp wide
 # scripts that a variant's own stage scripts source
 variant_inputs_wide := flow/vfu/columns_wide.tcl
+variant_inputs_fix := $(variant_inputs_wide)
 
 # a variant may lay out a stage with a script of its own, flow/LEVEL/STAGE_VARIANT.tcl, such as the derivative's
-# floorplan
-stage_script = $(or $(if $(VARIANT),$(wildcard flow/$(LEVEL)/$(1)_$(VARIANT).tcl)),flow/$(LEVEL)/$(1).tcl)
+# floorplan, or with that of a variant it builds on (stage_bases)
+stage_bases_fix := wide
+stage_script = $(or $(firstword $(wildcard $(foreach variant,$(VARIANT) $(stage_bases_$(VARIANT)),flow/$(LEVEL)/$(1)_$(variant).tcl))),flow/$(LEVEL)/$(1).tcl)
 
 # the top maps the tile and the SRAM by their slow views
 blackboxes_vfu := vfu_tile
@@ -180,6 +186,7 @@ include flow/eco1.mk
 include flow/eco2.mk
 include flow/lp.mk
 include flow/wide.mk
+include flow/fix.mk
 include scripts/spares.mk
 
 .PHONY: test check-top-layout signoff-function eco1-function early ci signoff
@@ -233,7 +240,8 @@ ci-gplace-checks:
 	python3 scripts/check_layout.py --settings flow/vfu_tile/settings.tcl $(if $(GRADE),--settings flow/vfu_tile/settings_$(GRADE).tcl) \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/gplace.def
 
-ci: model-test signoff-function eco1-function eco2-function lp-function ci-flow prove-tile early ci-top-flow ci-grade-flow
+ci: model-test signoff-function eco1-function eco2-function lp-function fix-function ci-flow prove-tile early ci-top-flow \
+  ci-grade-flow
 
 # layout picture of a saved stage, drawn by OpenROAD without a display
 picture:
@@ -281,10 +289,10 @@ worst-paths-1200:
 
 # every level to GDS from a clean checkout: releases 1.1 and 1.2 (the 1.2 eco on the 1.1 top's final database), the
 # 1.2 GHz grade, release 1.4 (the spare base and the metal-only eco on its top's final database), release 1.5 (the
-# respin for power, from its own patched copy) and release 1.6 (the derivative with a wider outline on the respin's
-# tile, after it). The four chains build side by side (4 threads for a tile, 8 for a top), and then each signs off
-# its levels, tiles first, and runs its own checks; the patched 1.2 sources come first, since the other chains read
-# them
+# respin for power, from its own patched copy), release 1.6 (the derivative with a wider outline on the respin's
+# tile, after it) and release 1.7 (the derivative's top with mended ports, after that). The four chains build side
+# by side (4 threads for a tile, 8 for a top), and then each signs off its levels, tiles first, and runs its own
+# checks; the patched 1.2 sources come first, since the other chains read them
 .PHONY: signoff-builds build-releases build-grade build-spare signoff-releases signoff-grade signoff-spare signoff-lp
 build-releases:
 	$(MAKE) LEVEL=vfu_tile final abstract
@@ -305,11 +313,12 @@ signoff-builds:
 	$(MAKE) eco1-source
 	$(MAKE) build-releases > build/logs-build-releases.log 2>&1 & releases=$$!; \
 	  $(MAKE) build-grade > build/logs-build-grade.log 2>&1 & grade=$$!; \
-	  { $(MAKE) build-lp > build/logs-build-lp.log 2>&1 && $(MAKE) build-wide > build/logs-build-wide.log 2>&1; } & lp=$$!; \
+	  { $(MAKE) build-lp > build/logs-build-lp.log 2>&1 && $(MAKE) build-wide > build/logs-build-wide.log 2>&1 \
+	    && $(MAKE) build-fix > build/logs-build-fix.log 2>&1; } & lp=$$!; \
 	  $(MAKE) build-spare > build/logs-build-spare.log 2>&1; spare=$$?; \
 	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
 	  tail -n 5 build/logs-build-releases.log build/logs-build-grade.log build/logs-build-spare.log build/logs-build-lp.log \
-	    build/logs-build-wide.log; \
+	    build/logs-build-wide.log build/logs-build-fix.log; \
 	  test $$releases = 0 -a $$grade = 0 -a $$spare = 0 -a $$lp = 0
 
 # each chain's sign-off runs and own checks all run, whatever an earlier one gave; 4 jobs a tile run keeps the four
@@ -338,7 +347,7 @@ signoff-grade:
 signoff-spare:
 	$(call signoff_lane,vfu_tile_spare vfu_spare vfu_eco2,own-checks-spare own-checks-eco2)
 signoff-lp:
-	$(call signoff_lane,vfu_tile_lp vfu_lp vfu_wide,own-checks-lp own-checks-wide)
+	$(call signoff_lane,vfu_tile_lp vfu_lp vfu_wide vfu_fix,own-checks-lp own-checks-wide own-checks-fix)
 
 signoff: signoff-builds
 	$(MAKE) signoff-releases > build/logs-signoff-releases.log 2>&1 & releases=$$!; \

@@ -90,8 +90,9 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $ring_synchro
 # core to ring synchronisers: the clocks have no phase relation, so no hold check
 set_false_path -hold -from [get_clocks clk] -to $ring_synchronisers
 
-# the snapshot holding register is copied into the ring's counters only once the acknowledge has passed its
-# synchroniser, at least two ring cycles after the register last changed
+# the snapshot holding register is loaded only at the edge at which the acknowledge toggles, in a core reset too, and
+# the ring copies it into its counters only once the acknowledge has passed its synchroniser, at least two ring cycles
+# later. Releases up to 1.6 also reload it in a core reset, which can fall inside those two cycles (doc/release.rst)
 set ring_counters [get_pins {u_ring_node.ops*/D u_ring_node.beats*/D u_ring_node.errors*/D}]
 # snapshot copy: bounded by 943 ps, far inside the two ring cycles in which the holding register is stable
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $ring_counters

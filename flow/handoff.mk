@@ -49,6 +49,7 @@ $(view_dir)/$(LEVEL).lef $(view_dir)/$(LEVEL).v $(view_dir)/$(LEVEL)_physical.v 
 # builds keep the layout tool's
 view_extraction_lp := openroad
 view_extraction_wide := openroad
+view_extraction_fix := openroad
 VIEW_EXTRACTION ?= $(view_extraction_$(VARIANT))
 view_spef := $(view_dir)/work/extracted.spef
 extract_macro_lefs_vfu = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_BUILD)/abstract/vfu_tile.lef

@@ -321,3 +321,23 @@ views-flat-wide:
 	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_wide VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_wide \
 	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_wide) \
 	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1
+
+# the same checks on release 1.7, the derivative's top with mended ports on the respin's tile; the floorplan check
+# holds it to the derivative's targets, whose layout settings it takes, and the spare check to its own plan
+fix_checks = GRADE_PERIOD=943 GRADE_SETTINGS=wide GRADE_SETTINGS_vfu_tile=lp GRADE_OUTPUT_HOLD=$(output_hold_fix) GRADE_VIEW_DERATE=5 \
+  GRADE_TILE_BUILD=build/vfu_tile_lp GRADE_TILE_DESIGN=designs/vfu_tile_lp.json GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_lp \
+  GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile GRADE_TOP_BUILD=build/vfu_fix GRADE_TOP_DESIGN=designs/vfu_fix.json \
+  GRADE_TOP_SIGNOFF=build/signoff/vfu_fix GRADE_VIEWS=$(VIEWS_DIR)/vfu_fix
+.PHONY: own-checks-fix views-flat-fix
+
+own-checks-fix:
+	@status=0; \
+	$(checks_make) own-checks-1200 $(fix_checks) CHECKS_DIR=$(CHECKS_DIR)/fix GRADE_CHECKS_NAME=own-checks-fix || status=1; \
+	$(checks_make) check-spares CHECKS_DIR=$(CHECKS_DIR)/fix SPARE_VARIANT=fix || status=1; \
+	$(checks_make) views-flat-fix CHECKS_DIR=$(CHECKS_DIR)/fix || status=1; \
+	exit $$status
+
+views-flat-fix:
+	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_fix VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_fix \
+	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_fix) \
+	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1

@@ -28,6 +28,8 @@ SPARE_VARIANT ?= spare
 spare_settings_lp := lp
 spare_settings_wide := lp wide
 spare_tile_variant_wide := lp
+spare_settings_fix := lp wide fix
+spare_tile_variant_fix := lp
 spare_variant = $(if $(filter vfu_tile,$(spare_level)),$(or $(spare_tile_variant_$(SPARE_VARIANT)),$(SPARE_VARIANT)),$(SPARE_VARIANT))
 $(SPARE_CHECKS): spares-%:
 	python3 scripts/check_spares.py --level $(spare_level) --def build/$(spare_level)_$(spare_variant)/$(spare_stage).def \

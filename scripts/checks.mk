@@ -301,43 +301,26 @@ views-flat-lp:
 	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_lp) \
 	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1
 
-# the release 1.1 checks and the spare check on the derivative with a wider outline, as on the respin, with its own
-# top's databases, sign-off run, views and output hold budget, and the respin's tile; the floorplan check holds the
-# top to the derivative's own targets (two tile columns, aspect, die area, channels)
-wide_checks = GRADE_PERIOD=943 GRADE_SETTINGS=wide GRADE_SETTINGS_vfu_tile=lp GRADE_OUTPUT_HOLD=$(output_hold_wide) GRADE_VIEW_DERATE=5 \
-  GRADE_TILE_BUILD=build/vfu_tile_lp GRADE_TILE_DESIGN=designs/vfu_tile_lp.json GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_lp \
-  GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile GRADE_TOP_BUILD=build/vfu_wide GRADE_TOP_DESIGN=designs/vfu_wide.json \
-  GRADE_TOP_SIGNOFF=build/signoff/vfu_wide GRADE_VIEWS=$(VIEWS_DIR)/vfu_wide
-.PHONY: own-checks-wide views-flat-wide
+# the release 1.1 checks and the spare check on the derivative with a wider outline (wide) and on its release with
+# mended ports (fix), as on the respin, with each top's own databases, sign-off run, views and output hold budget, and
+# the respin's tile; the floorplan check holds both tops to the derivative's own targets (two tile columns, aspect,
+# die area, channels), whose layout settings release 1.7 takes, and the spare check each to its own plan
+derivative_checks = GRADE_PERIOD=943 GRADE_SETTINGS=wide GRADE_SETTINGS_vfu_tile=lp GRADE_OUTPUT_HOLD=$(output_hold_$(1)) \
+  GRADE_VIEW_DERATE=5 GRADE_TILE_BUILD=build/vfu_tile_lp GRADE_TILE_DESIGN=designs/vfu_tile_lp.json \
+  GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_lp GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile \
+  GRADE_TOP_BUILD=build/vfu_$(1) GRADE_TOP_DESIGN=designs/vfu_$(1).json GRADE_TOP_SIGNOFF=build/signoff/vfu_$(1) \
+  GRADE_VIEWS=$(VIEWS_DIR)/vfu_$(1)
+.PHONY: own-checks-wide views-flat-wide own-checks-fix views-flat-fix
 
-own-checks-wide:
+own-checks-wide own-checks-fix: own-checks-%:
 	@status=0; \
-	$(checks_make) own-checks-1200 $(wide_checks) CHECKS_DIR=$(CHECKS_DIR)/wide GRADE_CHECKS_NAME=own-checks-wide || status=1; \
-	$(checks_make) check-spares CHECKS_DIR=$(CHECKS_DIR)/wide SPARE_VARIANT=wide || status=1; \
-	$(checks_make) views-flat-wide CHECKS_DIR=$(CHECKS_DIR)/wide || status=1; \
+	$(checks_make) own-checks-1200 $(call derivative_checks,$*) CHECKS_DIR=$(CHECKS_DIR)/$* GRADE_CHECKS_NAME=own-checks-$* \
+	  || status=1; \
+	$(checks_make) check-spares CHECKS_DIR=$(CHECKS_DIR)/$* SPARE_VARIANT=$* || status=1; \
+	$(checks_make) views-flat-$* CHECKS_DIR=$(CHECKS_DIR)/$* || status=1; \
 	exit $$status
 
-views-flat-wide:
-	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_wide VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_wide \
-	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_wide) \
-	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1
-
-# the same checks on release 1.7, the derivative's top with mended ports on the respin's tile; the floorplan check
-# holds it to the derivative's targets, whose layout settings it takes, and the spare check to its own plan
-fix_checks = GRADE_PERIOD=943 GRADE_SETTINGS=wide GRADE_SETTINGS_vfu_tile=lp GRADE_OUTPUT_HOLD=$(output_hold_fix) GRADE_VIEW_DERATE=5 \
-  GRADE_TILE_BUILD=build/vfu_tile_lp GRADE_TILE_DESIGN=designs/vfu_tile_lp.json GRADE_TILE_SIGNOFF=build/signoff/vfu_tile_lp \
-  GRADE_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile GRADE_TOP_BUILD=build/vfu_fix GRADE_TOP_DESIGN=designs/vfu_fix.json \
-  GRADE_TOP_SIGNOFF=build/signoff/vfu_fix GRADE_VIEWS=$(VIEWS_DIR)/vfu_fix
-.PHONY: own-checks-fix views-flat-fix
-
-own-checks-fix:
-	@status=0; \
-	$(checks_make) own-checks-1200 $(fix_checks) CHECKS_DIR=$(CHECKS_DIR)/fix GRADE_CHECKS_NAME=own-checks-fix || status=1; \
-	$(checks_make) check-spares CHECKS_DIR=$(CHECKS_DIR)/fix SPARE_VARIANT=fix || status=1; \
-	$(checks_make) views-flat-fix CHECKS_DIR=$(CHECKS_DIR)/fix || status=1; \
-	exit $$status
-
-views-flat-fix:
-	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_fix VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_fix \
-	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_fix) \
+views-flat-wide views-flat-fix: views-flat-%:
+	$(checks_make) views-flat VIEWS_FLAT_NAME=vfu_$* VIEWS_FLAT_VIEWS=$(VIEWS_DIR)/vfu_$* \
+	  VIEWS_FLAT_TILE_VIEWS=$(VIEWS_DIR)/vfu_tile_lp/vfu_tile VIEWS_FLAT_OUTPUT_HOLD=$(output_hold_$*) \
 	  VIEWS_FLAT_DERATE=5 VIEWS_FLAT_TOLERANCE=1

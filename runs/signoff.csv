@@ -115,6 +115,37 @@ vfu_eco2,setup_slack_ns,0.075478
 vfu_eco2,synth_cells,14405
 vfu_eco2,timed_endpoints,22988
 vfu_eco2,wire_length_um,432320
+vfu_fix,bench_credit_macs_per_cycle,56.008
+vfu_fix,bench_credit_owed_beats,503
+vfu_fix,bench_credit_starved_cycles,0
+vfu_fix,bench_cycles,7115
+vfu_fix,bench_even_owed_beats,0
+vfu_fix,bench_even_starved_cycles,0
+vfu_fix,bench_latency_over_taps,11
+vfu_fix,bench_macs_per_cycle,64
+vfu_fix,bench_pattern_macs_per_cycle,56.004
+vfu_fix,bench_pattern_owed_beats,262
+vfu_fix,bench_pattern_starved_cycles,0
+vfu_fix,bench_short_owed_beats,0
+vfu_fix,bench_short_starved_cycles,0
+vfu_fix,bench_stall_macs_per_cycle,64
+vfu_fix,bench_stall_owed_beats,40
+vfu_fix,bench_stall_starved_cycles,0
+vfu_fix,bench_steady_from_ns,909.523
+vfu_fix,bench_steady_to_ns,6461.91
+vfu_fix,cell_area_um2,4588.89
+vfu_fix,core_area_um2,104114
+vfu_fix,die_area_um2,106956
+vfu_fix,excepted_endpoints,188
+vfu_fix,exceptions,22
+vfu_fix,hold_slack_ns,0.009547
+vfu_fix,max_delays_ns,0.943
+vfu_fix,period_ns,0.943
+vfu_fix,power_mw,99.1004
+vfu_fix,setup_slack_ns,0.077067
+vfu_fix,synth_cells,14628
+vfu_fix,timed_endpoints,23166
+vfu_fix,wire_length_um,502048
 vfu_lp,bench_credit_macs_per_cycle,56.008
 vfu_lp,bench_credit_owed_beats,502
 vfu_lp,bench_credit_starved_cycles,0

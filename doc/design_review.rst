@@ -363,3 +363,60 @@ The plan was corrected for each before the layout started.
      - low
      - Goal on the macro at most 99.5 mW, the top's share stated.
      - the sign-off power goal (wide-s3) and the derivative's breakdown (wide-bd, ``runs/wide.rst``)
+
+Faults at the ports of the released top
+---------------------------------------
+
+Four faults of the top's own logic were found at its ports and crossings after release 1.6, each with a case that
+fails in every release from 1.1 to 1.6. Release 1.7 mends them (``eco/fix``), and each is covered by a run of the top
+testbench that fails on release 1.7's sources without that mend (``make fix-unmended``) and passes with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Two FIRU ops of ``T = 8`` back to back behind an empty result buffer, ``res_ready`` low in the one cycle in
+       which beat 0 is first offered: the port shows ``a01.234567...``, ``res_valid`` low in the cycle after beat 1
+       is taken while beat 2 is owed, and every later beat comes two cycles after the latency instead of one. A
+       beat bypasses the SRAMs only while the port's registered ``in_ready`` is high, and it is low for one cycle
+       after a stall fills the skid entry; through an SRAM the next beat reaches the port two cycles later than the
+       port's two entries cover. The same bubble follows any backlog of one or two beats (R14 closed long stalls and
+       a standing backlog only).
+     - medium
+     - A beat that cannot bypass waits in the output buffer's held register when no older beat is stored and the
+       register is free at the next edge.
+     - top bench ``stall_drain``, case ``d short stalls``: 14 stalls of 1 to 10 cycles in a ``T = 8`` stream, some
+       with a second stall a few beats later, with no starved cycle allowed
+   * - P2
+     - Nine SWAPs, then a FIR that loads vector 288 and a MOVE of its entry, with no vector sent: the FIR issues at
+       once and the MOVE returns stale SRAM words. Fourteen SWAPs, then 40 vectors of tile 0: the port takes one and
+       stops for good. The 9-bit signed fill counts wrap at a lag of 256 vectors.
+     - high
+     - A SWAP waits while some tile has fewer than ``W - 192`` vectors in the sample store (a new row, lag, in the
+       hold table), so the counts stay above -225.
+     - top bench ``sample_order``, cases ``window 288`` (results checked, port quiet for 300 cycles while the
+       vectors are held back) and ``window 448`` (the 40 vectors taken within 200 cycles)
+   * - P3
+     - Illegal ops and fillers offered in every cycle while ``rst_n`` falls: both ready outputs are high in the cycle
+       that ends at the fourth edge sampling ``rst_n`` low, so a transfer is taken at that edge, with the internal
+       reset already asserted, and dropped. The ready registers' enable did not see the synchroniser's output.
+     - medium
+     - The ports' enable is gated by the synchroniser's output too, so both ready outputs fall at edge 3.
+     - every core reset of the top bench: the ready outputs must be low at the fourth edge, and a transfer there
+       is an error (``rate_short``, ``rate_long``, ``sample_order``, ``ring``, ``reset_core``, ``stall_drain``)
+   * - P4
+     - A snapshot, then a core reset whose internal reset falls after the acknowledge and before the ring's copy:
+       each reset cycle clears the acknowledge and reloads the holding register with 0, inside the 943 ps window
+       that the constraints allow for the copy with no hold check, so a snapshot can read a value of no core cycle.
+       In simulation the ring reads 0 for ``OPS`` and ``ERRORS``.
+     - medium
+     - The acknowledge follows the synchronised request in reset too, and the holding register is loaded only
+       when the acknowledge toggles.
+     - top bench ``reset_core``, case ``snapshot reset``: rst_n falling 0.4 to 28.4 ns after the ring edge that
+       takes the write, the ring reading the counts from before the reset

@@ -319,6 +319,35 @@ static drop, tile      0.244% VDD, 0.263% VSS      the same tile
                        (lp-s5)
 =====================  ==========================  ==========================
 
+Views of release 1.7
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.7 (``vfu_fix``) is release 1.6's derivative with four faults of the top's own logic mended (release
+notes, Release 1.7). Its LEF (``views/vfu_fix/vfu.lef``) equals release 1.6's byte for byte, so it drops into the
+derivative's slot with the same outline, pin map, grid and feed points as above. Its timing views are
+``views/vfu_fix/``, written by ``make fix-views`` in the same way and with the same output hold budget of 50 ps.
+
+Margins of its views in ps, by the view check with the 5% derate on the macro's delay arcs (fix-o1, on fix-s2's
+build; the SoC's registers at the views' insertion, 559.4 ps at SS and 335.8 ps at FF), beside release 1.6's:
+
+==========  ==========================  ==========================  ==========================  ==========================
+interface   setup at SS (1.6 / 1.7)     hold at SS (1.6 / 1.7)      setup at FF (1.6 / 1.7)     hold at FF (1.6 / 1.7)
+==========  ==========================  ==========================  ==========================  ==========================
+op          +122.7 / +123.2             +98.5 / +102.2              +300.6 / +299.5             +35.6 / +43.5
+sample      +70.7 / +59.8               +100.5 / +98.7              +219.0 / +220.4             +46.0 / +38.0
+result      +87.2 / +32.6               +106.5 / +60.2              +249.5 / +221.8             +51.1 / +18.6
+ring        +5,586.1 / +5,609.6         +38.4 / +40.5               +5,769.1 / +5,781.6         +13.5 / +14.8
+scan        +388.3 / +370.8             +85.2 / +44.4               +578.9 / +550.6             +41.9 / +15.8
+==========  ==========================  ==========================  ==========================  ==========================
+
+The result interface's setup at SS is the least of the synchronous ports at SS: its worst path runs from
+``res_ready`` into the result port's head register, also the worst setup path of the sign-off run (+77.1 ps). The
+resets are shown and not judged (-8.7 ps at SS, -10.6 ps at FF). On sign-off's parasitics every port's view is within
+1 ps of flat timing (fix-o1).
+
+Power and static drop at the workload (fix-s2, TT and 0.70 V): 99.10 mW for the macro (release 1.6: 98.72 mW), about
+141.6 mA a rail, and a static drop of 0.86% on VDD and 0.71% on VSS with the same 35 feed points a rail.
+
 Timing view check
 ^^^^^^^^^^^^^^^^^
 
@@ -471,14 +500,17 @@ Resets
 and each may be asserted alone. Each passes a two-flop synchroniser on its own clock, which must run during the
 reset, and is synchronous inside the macro.
 
-A core reset must hold ``rst_n`` low at one rising edge of ``clk`` at least. ``op_ready`` and ``smp_ready`` are low
-from the fourth edge that samples ``rst_n`` low, a transfer taken at the three edges before is discarded, and
-``res_valid`` is low. Counting the first rising edge of ``clk`` that samples ``rst_n`` high as edge 1, the
-synchroniser passes the release at edge 2 and the internal reset is held to edge 14. The reset then travels down the
-spine, one stage per tile, so tile ``k`` leaves reset at edge ``15 + k`` and the done bit returns from the last stage
-at edge 22. ``op_ready`` and ``smp_ready`` rise at edge 23, within the 24 cycles that the interface specification
-allows and that the top testbench checks in its reset runs. The ring keeps running through a core reset, and its
-counters read 0 at the next snapshot.
+A core reset must hold ``rst_n`` low at one rising edge of ``clk`` at least. Counting the first rising edge of
+``clk`` that samples ``rst_n`` low as edge 1, the synchroniser passes the reset at edge 2, ``op_ready`` and
+``smp_ready`` fall at edge 3, the internal reset is asserted from edge 3 and ``res_valid`` falls at edge 4, so a
+transfer can be taken at edges 1 to 3 only, and is discarded. Releases 1.1 to 1.6 lower the ready outputs at edge 4,
+so they can also take a transfer at edge 4, which is dropped (see the release notes). Counting the first rising edge
+of ``clk`` that samples ``rst_n`` high as edge 1, the synchroniser passes the release at edge 2 and the internal reset
+is held to edge 14. The reset then travels down the spine, one stage per tile, so tile ``k`` leaves reset at edge
+``15 + k`` and the done bit returns from the last stage at edge 22. ``op_ready`` and ``smp_ready`` rise at edge 23,
+within the 24 cycles that the interface specification allows and that the top testbench checks in its reset runs.
+The ring keeps running through a core reset, and its counters read 0 at the next snapshot. A snapshot that the core
+copied before the reset keeps its counts in release 1.7; earlier releases can rewrite it (see the release notes).
 
 A ring reset alone sets ``ring_out`` to 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls, loses a frame
 in progress and clears ``CTRL``, so a pause ends. The first byte that the node takes after ``ring_rst_n`` rises is

@@ -2,13 +2,15 @@ Wattlebird-VFU interface
 ========================
 
 This document specifies what is seen at the ports and registers of both levels, the top ``vfu`` and the tile
-``vfu_tile``, in release 1.2 and in the metal revision of release 1.4. A testbench can be written from it alone.
-Release 1.2 differs from release 1.1 only in the filler beat of the sample port (tag 15, see Sample port), which
-release 1.1 treated as an illegal tag. The base of release 1.4, with spare cells, has the function of release 1.2.
-Its metal revision (``vfu_eco2``, metal revision 1) differs from it only in the op port, which closes while the core
-sees ``CTRL.pause`` (see Op port under pause), and in ``PARAM`` bits 7:4 (see Ring). ``E`` is
-the number of register-file entries (``VFU_ENTRIES`` in ``rtl/vfu_pkg.sv``, 12 in this release, chosen from the
-allowed 6 to 12 after trial synthesis). Cycles are cycles of ``clk`` unless the ring is named.
+``vfu_tile``, in release 1.7. A testbench can be written from it alone. Release 1.2 differs from release 1.1 only in
+the filler beat of the sample port (tag 15, see Sample port), which release 1.1 treated as an illegal tag. The base of
+release 1.4, with spare cells, has the function of release 1.2. Its metal revision (``vfu_eco2``, metal revision 1)
+differs from it only in the op port, which closes while the core sees ``CTRL.pause`` (see Op port under pause), and
+in ``PARAM`` bits 7:4 (see Ring). Releases 1.5, 1.6 and 1.7 have the function of that metal revision, except that
+releases 1.1 to 1.6 keep four faults of the top that release 1.7 mends, each listed with its case under the release's
+known limitations in the release notes. ``E`` is the number of register-file entries (``VFU_ENTRIES`` in
+``rtl/vfu_pkg.sv``, 12 in this release, chosen from the allowed 6 to 12 after trial synthesis). Cycles are cycles of
+``clk`` unless the ring is named.
 
 Arithmetic
 ----------
@@ -109,9 +111,11 @@ Each tile has a circular store of 64 sample vectors. The ``n``-th vector accepte
 (``n`` from 0) has position ``n mod 64``. A position named by an op's load means the vector ``n`` with that position
 inside the current window, which starts at ``32 * (SWAPs issued since reset)`` and is 64 vectors long. A vector for tile
 ``t`` is accepted only while tile ``t`` holds fewer than 64 vectors of the window, and an op whose loads name a vector
-not yet accepted waits. SWAP moves the window on by 32, freeing its oldest 32 positions, once no earlier op still has
-loads to read from those positions. An op stream that keeps the rate places each SWAP with at least two ops between
-it and the last op that loads from the positions it frees.
+not yet accepted waits. Vectors below the window are accepted and never used. SWAP moves the window on by 32, freeing
+its oldest 32 positions, once no earlier op still has loads to read from those positions and every tile has at least
+``W - 192`` vectors in the store, ``W`` being the window's start, so a tile's vectors lag the window by at most 224.
+An op stream that keeps the rate places each SWAP with at least two ops between it and the last op that loads from
+the positions it frees.
 
 Coefficient store
 -----------------
@@ -207,6 +211,8 @@ coefficients          it is a LOADC and fewer than ``T`` cycles have passed sinc
                       accepts that word)
 swap                  it is a SWAP and fewer than ``8 + 8 * lcount`` cycles have passed since the last op that
                       loads from the positions it frees
+lag                   it is a SWAP and some tile has fewer than ``W - 192`` vectors in the sample store, ``W``
+                      being the window's start (a vector counts 3 or more cycles after the port accepts it)
 sample                a vector that its loads name is not yet in the sample store (3 or more cycles after the
                       port accepts it)
 pause                 the core sees the ring register ``CTRL.pause`` at 1 (cycles ``P`` to ``R - 1`` below)
@@ -306,7 +312,8 @@ stop for a cycle while its
 four-entry write buffer is full, which does not happen when vectors arrive in tile order at one beat per cycle
 against a feeder reading one per cycle. Because the port is in order, the producer must keep this order to avoid a
 deadlock: the coefficient words of a LOADC follow every sample vector that ops issued before the LOADC need, and
-sample vectors that need space freed by a SWAP issued after the LOADC follow its coefficient words.
+sample vectors that need space freed by a SWAP issued after the LOADC follow its coefficient words. Likewise a vector
+for a full tile must not stand ahead of the vectors of a tile whose lag holds the next SWAP (see Sample store).
 
 Illegal tags are accepted like any beat, take the head for one cycle, and are then dropped and counted in
 ``ERRORS``.
@@ -363,13 +370,15 @@ Resets
 ------
 
 ``rst_n`` resets the core domain. It is sampled by a two-flop synchroniser and must be low at one rising edge of
-``clk`` at least. ``op_ready`` and ``smp_ready`` are low from the fourth rising edge of ``clk`` that samples ``rst_n``
-low; a transfer taken at the three edges before is discarded. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing
-is accepted: ``op_ready`` and ``smp_ready`` are low and ``res_valid`` is low. Both ready outputs rise within 24 cycles
+``clk`` at least. Counting the first rising edge of ``clk`` that samples ``rst_n`` low as edge 1, ``op_ready`` and
+``smp_ready`` fall at edge 3 and ``res_valid`` at edge 4, so a transfer can be taken at edges 1 to 3 only, and is
+discarded. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing is
+accepted: ``op_ready`` and ``smp_ready`` are low and ``res_valid`` is low. Both ready outputs rise within 24 cycles
 after ``rst_n`` rises, except that in the metal revision ``op_ready`` stays low while the core sees pause (see Op port
-under pause). A core reset discards every op, sample beat and result in flight, empties the result buffer and
-the sample store (the window returns to vector 0), returns all 512 credits, leaves the accumulator banks and register
+under pause). A core reset discards every op, sample beat and result in flight, empties the result buffer and the
+sample store (the window returns to vector 0), returns all 512 credits, leaves the accumulator banks and register
 file undefined and keeps the coefficient store. The ring keeps running, and its counters read 0 at the next snapshot.
+A snapshot that the core has copied before the reset keeps the counts that it copied.
 
 ``ring_rst_n`` resets the ring domain alone: from the third ``ring_clk`` edge after it falls ``ring_out`` is 0, a
 frame in progress is lost and ``CTRL`` returns to 0 (so a pause ends). The node still takes the bytes at the first two
@@ -423,7 +432,10 @@ others      --        R       0       writes ignored
 the base of release 1.4 read ``0x0C``, with metal revision 0.
 
 Writing ``snap`` as 1 while a snapshot is pending has no further effect. Writing 0 does not cancel a pending
-snapshot. ``ERRORS`` counts an illegal op
+snapshot. The core copies ``OPS``, ``BEATS`` and ``ERRORS`` in the cycle in which it sees the request, a
+synchroniser's delay after the write, and the ring reads that copy. A core reset does not change a copy once made; a
+request that the core sees while its internal reset is asserted copies the counts as the reset leaves them, which
+are 0 after its first cycle. ``ERRORS`` counts an illegal op
 when issue drops it and an illegal tag when it reaches the head of the sample port, a few cycles after acceptance. A
 tag behind a stopped head is counted only once it reaches the head. STATUS bits follow the core with a synchroniser's
 delay (a few ``ring_clk`` cycles).

@@ -125,6 +125,10 @@ its cycle ``10 + 8i + t``. The holds therefore reduce to:
   write-back lands last.
 * swap: each half of the window (32 positions) keeps a countdown of ``8 + 8 * lcount`` from the issue of the last op
   that loads from it; a SWAP waits until the half it frees reaches 0.
+* lag: the sample store keeps each tile's count of written vectors less the window's start in 9 signed bits, and a
+  SWAP waits while a count, less a SWAP still on its way to it, is below -192. The counts then stay above -225, where
+  without the hold they would wrap at a lag of 256 vectors and read a tile far behind the window as one far ahead of
+  it.
 * tile busy: the next FIR or MOVE waits ``T`` cycles after a FIR, and a LOADC waits the same count for the last
   coefficient read.
 
@@ -141,16 +145,23 @@ Output buffer. Every result beat, bypassed or stored, takes the next stream posi
 the beat's SRAM and the bits above its word, so successive beats alternate between the two SRAMs (256 beats each),
 and the low three bits give the tag of a stored beat. A read wins its SRAM. A collector beat that meets a read there
 waits one cycle in a pending register and is written in the next cycle, when the read and the next collector beat
-both use the other SRAM. When the FIFO is empty and the result port has room, a beat bypasses the SRAMs.
+both use the other SRAM. When the FIFO is empty and the result port has room, a beat bypasses the SRAMs. A beat
+that finds no older beat stored but the port's two entries full waits in the held register, which otherwise holds
+read data for the port: through an SRAM it would reach the port two cycles later (written, read, pushed), and with
+only one or two beats waiting the port would then offer nothing for a cycle while a beat is owed.
 
 Resets. ``rst_n`` passes a two-flop synchroniser and then a counter that holds the internal reset for 12 more cycles.
 The reset travels down the spine beside the op, one stage per tile, and a done bit returns from the last stage; only
-then do ``op_ready`` and ``smp_ready`` rise. ``ring_rst_n`` passes its own synchroniser on ``ring_clk``. Both are
+then do ``op_ready`` and ``smp_ready`` rise. They fall at the edge after the synchroniser's output falls, one edge
+ahead of the internal reset, so that no transfer is taken at an edge at which the registers behind the ports are
+already in reset. ``ring_rst_n`` passes its own synchroniser on ``ring_clk``. Both are
 synchronous resets inside, because the kit's scan flip-flops have no asynchronous reset.
 
 Crossings. ``CTRL.pause`` and the status bits cross through ``vfu_sync``. A counter snapshot is requested by a toggle
-from the ring side; the core copies its counters into a holding register, then returns the toggle; the ring side copies
-the holding register, which no longer changes, into its registers.
+from the ring side; the core copies its counters into a holding register at the edge at which it returns the toggle;
+the ring side copies the holding register, which no longer changes, into its registers. The acknowledge follows the
+synchronised request in a core reset too, and the register is loaded only with it, so a core reset between the
+acknowledge and the ring's copy changes neither.
 
 Floorplan
 ---------

@@ -1,3 +1,101 @@
+Release 1.7
+===========
+
+Release 1.7 of the Wattlebird-VFU hard macro is commit 89a05f7, tagged ``v1.7``. It is release 1.6's derivative
+(``vfu_fix``) with four faults of the top's own logic mended: the same outline, pins and LEF, release 1.5's tile as
+signed off, and the top laid out again from the mended sources with the derivative's settings. Its sign-off run fix-s2 gave SIGNOFF
+PASS, and its own checks passed (fix-o1). Run rel-16, from a fresh clone of this commit with an empty build folder,
+built all twelve configurations, with the final DEFs of releases 1.1 to 1.6 as rel-15's and ``vfu_fix``'s as
+fix-f4's, and signed off ``vfu_tile_lp`` and ``vfu_lp`` under ``--release``; its runs of ``vfu_wide`` and ``vfu_fix``
+under ``--release`` had not ended when these notes were written (``runs/release-1.rst``).
+
+Mends
+-----
+
+Each mend is an RTL patch in ``eco/fix`` after the respin's patches, and the bench patch there adds a run of the top
+testbench for each. ``make fix-unmended`` applies every patch but one mend and requires the runs named for that mend
+to fail; all four did (fix-u1), and with every mend the twelve runs pass on the RTL, on the netlist and under
+mutation (fix-s2).
+
+======  ===================================================  ================================================
+fault   case in releases 1.1 to 1.6                          mend and test
+======  ===================================================  ================================================
+P1      After a short stall of ``res_ready`` with beats      A beat that cannot bypass the output SRAMs waits
+        flowing, ``res_valid`` is low for a cycle while a    in the held register when no older beat is
+        beat is owed, and later beats come one more cycle    stored. ``stall_drain``, case ``d short stalls``:
+        late; each such event costs one cycle of port rate.  14 stalls of 1 to 10 cycles, no starved cycle.
+P2      When SWAPs run 256 or more vectors ahead of a tile,  A SWAP waits while a tile has fewer than
+        the 9-bit fill counts wrap: an op can issue without  ``W - 192`` vectors in the store (hold ``lag``).
+        its vectors and return stale data, and from a lead   ``sample_order``, cases ``window 288`` and
+        of 448 the sample port stops for good.               ``window 448``.
+P3      Both ready outputs are high in the cycle that ends   The ports' enable also takes the synchroniser's
+        at the fourth edge sampling ``rst_n`` low, so a      output, so the ready outputs fall at edge 3.
+        transfer is taken there and dropped.                 Every core reset of the bench checks edge 4.
+P4      A core reset between the snapshot's acknowledge and  The acknowledge follows the request in reset, and
+        the ring's copy clears the acknowledge and rewrites  the holding register is loaded only with it.
+        the holding register inside the copy's window, with  ``reset_core``, case ``snapshot reset``: eight
+        no hold check, so a snapshot can read a value of no  resets 0.4 to 28.4 ns after the write.
+        core cycle.
+======  ===================================================  ================================================
+
+The release
+-----------
+
+* Sources: the respin's patched copy with ``eco/fix`` applied (``make fix-source``); the design description is
+  ``designs/vfu_fix.json``. ``PARAM`` still reads ``0x1C``.
+* Tiles: ``vfu_tile_lp`` as signed off (final DEF ``995fab3ba300937f...``).
+* Layout: the derivative's floorplan, pins, grid and feed points; the LEF equals ``views/vfu_wide/vfu.lef`` byte for
+  byte, so the release drops into release 1.6's slot. The spare plan counts 61 clusters (52 grid cells that hold
+  registers at the first placement, 9 beside control registers) against 1.6's 54. Final DEF ``26ba446cd5f31b07...`` (fix-f4).
+* Figures beside release 1.6's, from their sign-off runs (fix-s2 and wide-s3):
+
+  ==================================  ======================  ======================
+  figure                              release 1.6             release 1.7
+  ==================================  ======================  ======================
+  setup at SS, 943 ps                 +98.8 ps                +77.1 ps
+  hold at FF                          +5.4 ps                 +9.5 ps
+  output hold at FF (50 ps budget)    +42.2 ps                +42.2 ps
+  latency of a FIR's first beat       T + 11                  T + 11
+  workload                            64.000 MACs per cycle   64.000 MACs per cycle
+  after a 40-cycle stall at T = 8     64.000                  64.000
+  ``res_ready`` low 1 cycle in 8      56.004 and 56.008       56.004 and 56.008
+  short stalls, starved cycles        3 without the mend      0
+  power at the workload               98.723 mW               99.100 mW
+  static drop, VDD and VSS            0.86% and 0.72%         0.86% and 0.71%
+  ==================================  ======================  ======================
+
+  Every other run of the bench gives the same cycle counts as on release 1.6's sources. In ``stall_drain`` the
+  7-of-8 window opens with 6 beats owed instead of 7 and ends with 262 instead of 263: a bubble of P1 before the
+  window is gone, and the rates are unchanged.
+* Views: ``views/vfu_fix/``. Every synchronous port keeps a positive margin through the views with the 5% derate at
+  SS and FF (least: ring input hold +14.8 ps at FF; result setup at SS +32.6 ps), and every port's view is within 1 ps
+  of flat timing on sign-off's parasitics (fix-o1; margins by interface in ``doc/integration.rst``).
+* Spare cells to release 1.4's plan on the derivative's outline: 61 clusters, 1,098 cells, every register within
+  26.74 um of a cluster (fix-o1). SLVT takes 5.1% of the top's cells.
+
+Releases 1.1 to 1.6 are unchanged in their sources, layouts and configurations; the only change that they read is
+the comments of the top's constraints. rel-16 rebuilt their eleven final DEFs with rel-15's SHA-256; rel-15 is the
+last run that signed them all off.
+
+Verdicts
+--------
+
+The verdict line of fix-s2 (``runs/fix.rst``)::
+
+    SIGNOFF PASS vfu_fix: 30 passed; not applicable: frozen, antenna, faults, record
+
+
+Known limitations
+-----------------
+
+* A SWAP now waits for a tile whose vectors lag the window by more than 192. A producer that lets one tile's vectors
+  lag that far while the port's head holds a vector of a full tile stops both ports for good; the interface
+  specification states it with the port's other order rules (Sample port).
+* The clock tree is the tree builder's, as in release 1.6, not the plan's two trunks.
+* The limitations of release 1.6 apply otherwise: the DRC deck samples windows, the SRAM is a black box in LVS with
+  a typical-only view, the kit has no antenna rules, and the derivative's floorplan and global placement scripts
+  repeat much of the top's own.
+
 Release 1.6
 ===========
 
@@ -65,6 +163,10 @@ locked files and passed it.
 Known limitations
 -----------------
 
+* It keeps the four faults that release 1.7 mends (Release 1.7, Mends): the result port's cycle with ``res_valid``
+  low after a short stall (P1), the sample store's counts that wrap when SWAPs run 256 vectors ahead of a tile (P2),
+  a transfer taken and dropped at the fourth edge of a core reset (P3), and a core reset that rewrites the snapshot's
+  holding register while the ring copies it (P4).
 * The clock tree is the tree builder's: one trunk over the west column with branches into the west strip and the
   middle channel, not the plan's two trunks; the clock arrival check and flat timing pass on it.
 * Hold at FF is +5.4 ps at sign-off, on a scan path between two spine stages in the middle channel.
@@ -136,6 +238,10 @@ compared the respin's locked files and passed it.
 Known limitations
 -----------------
 
+* It keeps the four faults that release 1.7 mends (Release 1.7, Mends): the result port's cycle with ``res_valid``
+  low after a short stall (P1), the sample store's counts that wrap when SWAPs run 256 vectors ahead of a tile (P2),
+  a transfer taken and dropped at the fourth edge of a core reset (P3), and a core reset that rewrites the snapshot's
+  holding register while the ring copies it (P4).
 * Releases 1.1 to 1.4 keep their views and the view check they were signed off with; through the views with the
   SoC's derate on sign-off's parasitics their result outputs fall short of hold at FF by 0.6 to 6.4 ps, listed in
   ``signoff/pending`` with the hold to add in ``doc/integration.rst``.
@@ -214,6 +320,10 @@ The verdict lines of rel-12 (``runs/release-1.rst``)::
 Known limitations
 -----------------
 
+* It keeps the four faults that release 1.7 mends (Release 1.7, Mends): the result port's cycle with ``res_valid``
+  low after a short stall (P1), the sample store's counts that wrap when SWAPs run 256 vectors ahead of a tile (P2),
+  a transfer taken and dropped at the fourth edge of a core reset (P3), and a core reset that rewrites the snapshot's
+  holding register while the ring copies it (P4).
 * Through the timing views on sign-off's parasitics, result hold at FF falls short by up to 6.4 ps at 36 outputs of
   the spare base and of the revision (views-4), as by up to 1.9 ps in the earlier releases; the views' clock-to-output
   arcs carry no derate. It stands in ``signoff/pending`` as a miss (``runs/views-flat.rst``).
@@ -316,6 +426,11 @@ Views of the 1.2 GHz grade). The committed timing views are ``views/vfu_1200/`` 
 Known limitations
 -----------------
 
+* It keeps the four faults that release 1.7 mends (Release 1.7, Mends): the result port's cycle with ``res_valid``
+  low after a short stall (P1), the sample store's counts that wrap when SWAPs run 256 vectors ahead of a tile (P2),
+  a transfer taken and dropped at the fourth edge of a core reset (P3), and a core reset that rewrites the snapshot's
+  holding register while the ring copies it (P4).
+
 Those of release 1.2 stand for the grade too. In addition:
 
 * The grade's margins are thinner than 1.1's: flat hold at FF is +3.9 ps inside the tile column (1.1: +7.7 ps), and
@@ -403,6 +518,11 @@ and the top's new timing views, GDS, netlists, parasitics and constraints from `
 Known limitations
 -----------------
 
+* It keeps the four faults that release 1.7 mends (Release 1.7, Mends): the result port's cycle with ``res_valid``
+  low after a short stall (P1), the sample store's counts that wrap when SWAPs run 256 vectors ahead of a tile (P2),
+  a transfer taken and dropped at the fourth edge of a core reset (P3), and a core reset that rewrites the snapshot's
+  holding register while the ring copies it (P4).
+
 Those of release 1.1 stand, but for the random-start assertion: an RTL run of release 1.1 from a random start can trip
 the output buffer's assertion before the reset acts, and release 1.2's RTL gates the assertions on a reset having
 acted (``eco/eco1/01a-rtl-assertion-reset.patch``). The 1.1 RTL in ``rtl/`` keeps it, and netlists carry no
@@ -477,6 +597,11 @@ The views delivered are those listed under release 1.0, built from the layouts o
 Known limitations
 -----------------
 
+* It keeps the four faults that release 1.7 mends (Release 1.7, Mends): the result port's cycle with ``res_valid``
+  low after a short stall (P1), the sample store's counts that wrap when SWAPs run 256 vectors ahead of a tile (P2),
+  a transfer taken and dropped at the fourth edge of a core reset (P3), and a core reset that rewrites the snapshot's
+  holding register while the ring copies it (P4).
+
 Those of release 1.0 below stand, with these figures renewed: the views' hold arcs at the input ports read a median of
 36.8 ps (FF) looser than the sign-off run of the same layout, and output hold through the views reads 54.7 ps tighter
 (rel-5, ``doc/integration.rst``). The top's input ports carry 8 ps of hold repair beyond its other paths, which took
@@ -546,6 +671,10 @@ power at the workload, TT           9.34 mW                         115.5 mW
 Known limitations
 -----------------
 
+* It keeps the four faults that release 1.7 mends (Release 1.7, Mends): the result port's cycle with ``res_valid``
+  low after a short stall (P1), the sample store's counts that wrap when SWAPs run 256 vectors ahead of a tile (P2),
+  a transfer taken and dropped at the fourth edge of a core reset (P3), and a core reset that rewrites the snapshot's
+  holding register while the ring copies it (P4).
 * The sign-off command's DRC deck checks the ASAP7 rules on sampled windows of 10 um, 36 or a fifth of them, whichever
   is more, so DRC is clean on those windows only.
 * The kit has no SRAM layout or transistor netlist. LVS takes each 256x128 SRAM as a black box by its LEF pins, and the

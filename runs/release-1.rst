@@ -24,6 +24,7 @@ rel-12      5375711      ``--release``         176 min     all eight PASS, every
 rel-13      fe2ed7b      ``--release``         --          stopped after the builds: all ten final DEFs as recorded
 rel-14      552f879      ``--release``         197 min     all ten PASS, every own check of five releases passes
 rel-15      e56f120      ``--release``         207 min     all eleven PASS, every own check of six releases passes
+rel-16      89a05f7      ``--release``         --          all twelve built as recorded; the respin's chain
 ==========  ===========  ====================  ==========  ==================================================
 
 rel-1 failed the die-area goal that the locked limits now hold (107,517 um2 against at most 107,426 um2). The
@@ -282,3 +283,15 @@ checks beside it); the largest single process held 20.2 GB. Its verdict lines::
     SIGNOFF PASS vfu_tile_lp: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
     SIGNOFF PASS vfu_lp: 30 passed; not applicable: lock, frozen, antenna, faults
     SIGNOFF PASS vfu_wide: 30 passed; not applicable: lock, frozen, antenna, faults
+
+rel-16 is the run of release 1.7. From a fresh clone of 89a05f7 with an empty build folder and an empty ``HOME``,
+started at 14:58, ``make signoff-builds`` built all twelve configurations in 20 minutes: the eleven final DEFs of
+releases 1.1 to 1.6 have rel-15's SHA-256, and ``vfu_fix``'s is fix-f4's (``26ba446cd5f31b07...``). ``make
+signoff-lp SIGNOFF_FLAGS=--release`` then signs off the respin's chain (``vfu_tile_lp``, ``vfu_lp``, ``vfu_wide``,
+``vfu_fix``) and runs the own checks of releases 1.5 to 1.7; the chains of releases 1.1 to 1.4 and of the grade were
+built and not signed off again, since their sources, layouts and configurations are unchanged since rel-15 and the
+only change that they read is the comments of the top's constraints. A CI run of 51fd0ec beside it passed in 876 s.
+The verdict lines that it had given when this record was written::
+
+    SIGNOFF PASS vfu_tile_lp: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_lp: 30 passed; not applicable: lock, frozen, antenna, faults

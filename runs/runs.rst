@@ -133,4 +133,14 @@ wide-o1     both    own        +34.6    0.0       +5.4     --         --     -- 
 views-7     top     views      --       --        --       --         --     --      cbe887d, wide-s3's build, every synchronous port within 1 ps, ``wide.rst``
 wide-bd     top     power      --       --        --       --         --     --      cbe887d, breakdown of wide-s3, 98.723 mW, ``wide.rst``
 rel-15      all     sign-off   +34.6    0.0       +5.4     0          0      --      e56f120, SIGNOFF PASS on all eleven under --release, tag v1.6, ``release-1.rst``
+fix-u1      top     bench      --       --        --       --         --     --      before 786f1b0, each mend left out in turn: the runs named for it fail, ``fix.rst``
+fix-f1      top     gplace     --       --        --       --         --     --      before 786f1b0, the plan's 54 spare clusters: stopped, 56 placed
+fix-f2      top     GDS        +89.9    0.0       +9.0     --         0      --      before 786f1b0, first cut of the lag hold, superseded, ``fix.rst``
+fix-f3      top     gplace     --       --        --       --         --     --      before 786f1b0, exact lag hold: stopped, 61 spare clusters placed against 56
+fix-f4      top     GDS        +70.6    0.0       +8.5     13 to 17   0      --      before 71d5eab, 61 clusters, final DEF 26ba446cd5f31b07, ``fix.rst``
+fix-s1      top     sign-off   +77.1    0.0       +9.5     --         0      4588.9  before 89a05f7, fix-f4, SIGNOFF FAIL: levels (tile run without views), record
+lp-s7       tile    sign-off   +34.6    0.0       +8.2     0          0      3468.3  71d5eab, the tile's run again with its views, SIGNOFF PASS
+fix-s2      top     sign-off   +77.1    0.0       +9.5     --         0      4588.9  89a05f7, fix-f4, SIGNOFF PASS, with --record, 99.10 mW, ``fix.rst``
+fix-o1      both    own        +34.6    0.0       +8.2     --         --     --      89a05f7, fix-s2 and lp-s7, every own check, spare check and views-flat passes
+rel-16      all     GDS        --       --        --       --         0      --      89a05f7, twelve built as recorded, the respin's chain signed off under --release, ``release-1.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -6,8 +6,9 @@ Release 1.7 of the Wattlebird-VFU hard macro is commit 89a05f7, tagged ``v1.7``.
 signed off, and the top laid out again from the mended sources with the derivative's settings. Its sign-off run fix-s2 gave SIGNOFF
 PASS, and its own checks passed (fix-o1). Run rel-16, from a fresh clone of this commit with an empty build folder,
 built all twelve configurations, with the final DEFs of releases 1.1 to 1.6 as rel-15's and ``vfu_fix``'s as
-fix-f4's, and signed off ``vfu_tile_lp`` and ``vfu_lp`` under ``--release``; its runs of ``vfu_wide`` and ``vfu_fix``
-under ``--release`` had not ended when these notes were written (``runs/release-1.rst``).
+fix-f4's, and gave SIGNOFF PASS under ``--release`` on the respin's chain: ``vfu_tile_lp``, ``vfu_lp``, ``vfu_wide``
+and ``vfu_fix`` (``runs/release-1.rst``). Its own checks of releases 1.5 to 1.7 had not ended when these notes were
+written; fix-o1 ran the same checks on the same layouts.
 
 Mends
 -----
@@ -83,6 +84,13 @@ Verdicts
 The verdict line of fix-s2 (``runs/fix.rst``)::
 
     SIGNOFF PASS vfu_fix: 30 passed; not applicable: frozen, antenna, faults, record
+
+and those of rel-16 under ``--release`` (``runs/release-1.rst``)::
+
+    SIGNOFF PASS vfu_tile_lp: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS vfu_lp: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_wide: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS vfu_fix: 30 passed; not applicable: lock, frozen, antenna, faults
 
 
 Known limitations

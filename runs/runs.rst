@@ -142,5 +142,5 @@ fix-s1      top     sign-off   +77.1    0.0       +9.5     --         0      458
 lp-s7       tile    sign-off   +34.6    0.0       +8.2     0          0      3468.3  71d5eab, the tile's run again with its views, SIGNOFF PASS
 fix-s2      top     sign-off   +77.1    0.0       +9.5     --         0      4588.9  89a05f7, fix-f4, SIGNOFF PASS, with --record, 99.10 mW, ``fix.rst``
 fix-o1      both    own        +34.6    0.0       +8.2     --         --     --      89a05f7, fix-s2 and lp-s7, every own check, spare check and views-flat passes
-rel-16      all     GDS        --       --        --       --         0      --      89a05f7, twelve built as recorded, the respin's chain signed off under --release, ``release-1.rst``
+rel-16      all     sign-off   +34.6    0.0       +5.4     --         0      --      89a05f7, twelve built as recorded, 1.5 to 1.7 SIGNOFF PASS under --release, tag v1.7, ``release-1.rst``
 ==========  ======  =========  =======  ========  =======  =========  =====  ======  ===========================

@@ -14,7 +14,8 @@ release 1.6 is a derivative of it with a wider outline (`vfu_wide`): the same fu
 again in two tile columns. Release 1.7 (`vfu_fix`, right, tag `v1.7`) is that derivative with four faults of the
 top's own logic mended, at the result port, the sample store, the ready outputs in a core reset and the counter
 snapshot, which releases 1.1 to 1.6 keep. Its sign-off run fix-s2 gave SIGNOFF PASS, with its own checks passing;
-rel-16, from a fresh clone of 89a05f7, rebuilt all twelve configurations with the recorded final DEFs.
+rel-16, from a fresh clone of 89a05f7, rebuilt all twelve configurations with the recorded final DEFs and gave
+SIGNOFF PASS under `--release` on releases 1.5 to 1.7.
 `doc/release.rst` gives every release, its figures and its limitations; `runs/runs.rst` lists every run.
 
 ## Targets against the latest signed-off figures
@@ -39,8 +40,8 @@ fix-s2 (commit 89a05f7). Releases 1.6 and 1.7 use release 1.5's tile.
 ## Closed and open
 
 - Closed: releases 1.1 (c147dea), 1.2 (e0a9de1), 1.3 (ab8f8bb), 1.4 (5375711), 1.5 (552f879) and 1.6 (e56f120),
-  each signed off under `--release`, and 1.7 (89a05f7), signed off by fix-s2; hand-off views in `views/`; the own
-  checks of each release.
+  each signed off under `--release`, and 1.7 (89a05f7), signed off under `--release` in rel-16; hand-off views in
+  `views/`; the own checks of each release (1.7's in fix-o1).
 - Closed in release 1.7 only: four faults of the top at the result port, the sample store, the ready outputs in a
   core reset and the counter snapshot (`runs/fix.rst`); releases 1.1 to 1.6 keep them, as their limitations say.
 - Open: the derivative's clock tree (releases 1.6 and 1.7) is the tree builder's single trunk, not the plan's two

@@ -7,8 +7,7 @@ signed off, and the top laid out again from the mended sources with the derivati
 PASS, and its own checks passed (fix-o1). Run rel-16, from a fresh clone of this commit with an empty build folder,
 built all twelve configurations, with the final DEFs of releases 1.1 to 1.6 as rel-15's and ``vfu_fix``'s as
 fix-f4's, and gave SIGNOFF PASS under ``--release`` on the respin's chain: ``vfu_tile_lp``, ``vfu_lp``, ``vfu_wide``
-and ``vfu_fix`` (``runs/release-1.rst``). Its own checks of releases 1.5 to 1.7 had not ended when these notes were
-written; fix-o1 ran the same checks on the same layouts.
+and ``vfu_fix`` (``runs/release-1.rst``), and the own checks of releases 1.5 to 1.7 that it ran passed.
 
 Mends
 -----

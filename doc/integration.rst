@@ -500,15 +500,16 @@ Resets
 and each may be asserted alone. Each passes a two-flop synchroniser on its own clock, which must run during the
 reset, and is synchronous inside the macro.
 
-A core reset must hold ``rst_n`` low at one rising edge of ``clk`` at least. Counting the first rising edge of
-``clk`` that samples ``rst_n`` low as edge 1, the synchroniser passes the reset at edge 2, ``op_ready`` and
-``smp_ready`` fall at edge 3, the internal reset is asserted from edge 3 and ``res_valid`` falls at edge 4, so a
-transfer can be taken at edges 1 to 3 only, and is discarded. Releases 1.1 to 1.6 lower the ready outputs at edge 4,
-so they can also take a transfer at edge 4, which is dropped (see the release notes). Counting the first rising edge
-of ``clk`` that samples ``rst_n`` high as edge 1, the synchroniser passes the release at edge 2 and the internal reset
-is held to edge 14. The reset then travels down the spine, one stage per tile, so tile ``k`` leaves reset at edge
-``15 + k`` and the done bit returns from the last stage at edge 22. ``op_ready`` and ``smp_ready`` rise at edge 23,
-within the 24 cycles that the interface specification allows and that the top testbench checks in its reset runs.
+A core reset must hold ``rst_n`` low at one rising edge of ``clk`` at least. Counting the first rising edge of ``clk``
+that samples ``rst_n`` low as edge 1, the synchroniser passes the reset at edge 2, ``op_ready`` and ``smp_ready`` fall
+at edge 3, the internal reset is asserted from edge 3 and ``res_valid`` falls at edge 4, so the op and sample ports
+can take a transfer at edges 1 to 3 only, and discard it; the result port can still hand over a beat at edges 1 to 4.
+Releases 1.1 to 1.6 lower the ready outputs at edge 4, so they can also take a transfer at edge 4, which is dropped
+(see the release notes). Counting the first rising edge of ``clk`` that samples ``rst_n`` high as edge 1, the
+synchroniser passes the release at edge 2 and the internal reset is held to edge 14. The reset then travels down the
+spine, one stage per tile, so tile ``k`` leaves reset at edge ``15 + k`` and the done bit returns from the last stage
+at edge 22. ``op_ready`` and ``smp_ready`` rise at edge 23, within the 24 cycles that the interface specification
+allows and that the top testbench checks in its reset runs.
 The ring keeps running through a core reset, and its counters read 0 at the next snapshot. A snapshot that the core
 copied before the reset keeps its counts in release 1.7; earlier releases can rewrite it (see the release notes).
 

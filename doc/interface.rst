@@ -312,8 +312,9 @@ stop for a cycle while its
 four-entry write buffer is full, which does not happen when vectors arrive in tile order at one beat per cycle
 against a feeder reading one per cycle. Because the port is in order, the producer must keep this order to avoid a
 deadlock: the coefficient words of a LOADC follow every sample vector that ops issued before the LOADC need, and
-sample vectors that need space freed by a SWAP issued after the LOADC follow its coefficient words. Likewise a vector
-for a full tile must not stand ahead of the vectors of a tile whose lag holds the next SWAP (see Sample store).
+sample vectors that need space freed by a SWAP issued after the LOADC follow its coefficient words. Likewise the
+vectors that a SWAP waits for under the lag hold must come before any beat that waits for that SWAP or for an op after
+it: a vector for a full tile, or a coefficient word of a LOADC that follows the SWAP (see Sample store).
 
 Illegal tags are accepted like any beat, take the head for one cycle, and are then dropped and counted in
 ``ERRORS``.
@@ -371,14 +372,15 @@ Resets
 
 ``rst_n`` resets the core domain. It is sampled by a two-flop synchroniser and must be low at one rising edge of
 ``clk`` at least. Counting the first rising edge of ``clk`` that samples ``rst_n`` low as edge 1, ``op_ready`` and
-``smp_ready`` fall at edge 3 and ``res_valid`` at edge 4, so a transfer can be taken at edges 1 to 3 only, and is
-discarded. While the core is in reset, and for at least 12 cycles after the synchronised reset rises, nothing is
-accepted: ``op_ready`` and ``smp_ready`` are low and ``res_valid`` is low. Both ready outputs rise within 24 cycles
-after ``rst_n`` rises, except that in the metal revision ``op_ready`` stays low while the core sees pause (see Op port
-under pause). A core reset discards every op, sample beat and result in flight, empties the result buffer and the
-sample store (the window returns to vector 0), returns all 512 credits, leaves the accumulator banks and register
-file undefined and keeps the coefficient store. The ring keeps running, and its counters read 0 at the next snapshot.
-A snapshot that the core has copied before the reset keeps the counts that it copied.
+``smp_ready`` fall at edge 3 and ``res_valid`` at edge 4, so the op and sample ports can take a transfer at edges 1 to
+3 only, and discard it; the result port can still hand over a beat at edges 1 to 4. While the core is in reset, and
+for at least 12 cycles after the synchronised reset rises, nothing is accepted: ``op_ready`` and ``smp_ready`` are low
+and ``res_valid`` is low. Both ready outputs rise within 24 cycles after ``rst_n`` rises, except that in the metal
+revision ``op_ready`` stays low while the core sees pause (see Op port under pause). A core reset discards every op,
+sample beat and result in flight, empties the result buffer and the sample store (the window returns to vector 0),
+returns all 512 credits, leaves the accumulator banks and register file undefined and keeps the coefficient store. The
+ring keeps running, and its counters read 0 at the next snapshot. A snapshot that the core has copied before the reset
+keeps the counts that it copied.
 
 ``ring_rst_n`` resets the ring domain alone: from the third ``ring_clk`` edge after it falls ``ring_out`` is 0, a
 frame in progress is lost and ``CTRL`` returns to 0 (so a pause ends). The node still takes the bytes at the first two

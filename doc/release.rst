@@ -95,9 +95,9 @@ and those of rel-16 under ``--release`` (``runs/release-1.rst``)::
 Known limitations
 -----------------
 
-* A SWAP now waits for a tile whose vectors lag the window by more than 192. A producer that lets one tile's vectors
-  lag that far while the port's head holds a vector of a full tile stops both ports for good; the interface
-  specification states it with the port's other order rules (Sample port).
+* A SWAP now waits for a tile whose vectors lag the window by more than 192, so a beat at the sample port's head
+  that waits for that SWAP, or for an op after it, stops both ports for good while those vectors stand behind it. The
+  order rule that a producer must keep is in the interface specification (Sample port).
 * The clock tree is the tree builder's, as in release 1.6, not the plan's two trunks.
 * The limitations of release 1.6 apply otherwise: the DRC deck samples windows, the SRAM is a black box in LVS with
   a typical-only view, the kit has no antenna rules, and the derivative's floorplan and global placement scripts

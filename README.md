@@ -46,9 +46,8 @@ fix-s2 (commit 89a05f7). Releases 1.6 and 1.7 use release 1.5's tile.
   core reset and the counter snapshot (`runs/fix.rst`); releases 1.1 to 1.6 keep them, as their limitations say.
 - Open: the derivative's clock tree (releases 1.6 and 1.7) is the tree builder's single trunk, not the plan's two
   trunks (`runs/wide.rst`).
-- Open: a SWAP waits while a tile's vectors lag the window by more than 192, so a producer that lets them lag that far
-  behind a full tile's vector at the port's head stops both ports; the interface specification lists it with the
-  port's order rules.
+- Open: a SWAP waits while a tile's vectors lag the window by more than 192, which adds an order rule for the
+  producer at the sample port; the interface specification gives it (Sample port).
 - Open: the views of 1.1 to 1.4 leave out the SoC's derate on the macro's delay arcs; the hold an SoC must add at
   their result outputs (0.6 to 6.4 ps) is in `doc/integration.rst` and in `signoff/pending`.
 - Open: the DRC deck samples windows; the SRAM is a black box in LVS with a typical-only view; the kit has no antenna
